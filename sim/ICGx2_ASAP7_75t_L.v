@@ -1,0 +1,17 @@
+// behavioural model of the kit's clock gate for the project's own simulations
+module ICGx2_ASAP7_75t_L (
+  output GCLK,
+  input ENA,
+  input SE,
+  input CLK
+);
+
+  reg open;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      open <= ENA | SE;
+
+  assign GCLK = CLK & open;
+
+endmodule
