@@ -27,3 +27,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow after synthesis"
+
+# the slice's own port budgets, derived from the top's links (constraints/l1d_slice_budgets.rst)
+[[timing.port]]
+name = ["req_valid", "req_op", "req_addr*", "req_wdata*", "req_mask*", "req_port*", "req_tag*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+against = "mean"
+
+[[timing.port]]
+name = ["rsp_credit", "mreq_credit", "fill_valid", "fill_id*", "fill_data*", "epoch_current*", "sweep_start", "sweep_half", "cfg_enable", "rst_n", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+against = "mean"
+
+[[timing.port]]
+name = ["req_credit", "rsp_*", "mreq_*", "fill_credit", "sweep_done", "evt_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0

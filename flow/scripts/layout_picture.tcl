@@ -1,0 +1,9 @@
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_32x46.lef} {
+  read_lef $platform/$lef
+}
+read_def $::env(DEF)
+
+# cells and macros without the supply grid, which would cover them
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
