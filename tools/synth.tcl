@@ -38,7 +38,7 @@ set_reset_inputs rst_n
 read_rtl -top $top -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+synthesize -stages [file dirname $netlist]/stages
 
 report_results
 report_results > $reports/synth_results.txt
