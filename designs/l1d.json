@@ -16,6 +16,8 @@
     "rtl/l1d_replace.sv",
     "rtl/l1d_macro_arb.sv",
     "rtl/l1d_slice.sv",
+    "rtl/l1d_spine_select.sv",
+    "rtl/l1d_arbiter.sv",
     "rtl/l1d_lsu_port.sv",
     "rtl/l1d_req_xbar.sv",
     "rtl/l1d_epoch_mgr.sv",
@@ -54,7 +56,12 @@
   "bench": {
     "top": "l1d_tb",
     "files": [
-      "TBD"
+      "model/l1d_ref.sv",
+      "tb/l1d_bench_pkg.sv",
+      "tb/l1d_lsu_driver.sv",
+      "tb/l1d_l2_model.sv",
+      "tb/l1d_scoreboard.sv",
+      "tb/l1d_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -74,11 +81,13 @@
       "+test=reset_both",
       "+test=parity",
       "+test=cases"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/l1d_ref.sv",
   "macros": [
+    "l1d_slice",
     "fakeram_32x46",
     "fakeram_256x128"
   ],

@@ -33,7 +33,23 @@
   "bench": {
     "top": "l1d_tb",
     "files": [
-      "TBD"
+      "rtl/l1d_spine_select.sv",
+      "rtl/l1d_arbiter.sv",
+      "rtl/l1d_lsu_port.sv",
+      "rtl/l1d_req_xbar.sv",
+      "rtl/l1d_epoch_mgr.sv",
+      "rtl/l1d_rsp_xbar.sv",
+      "rtl/l1d_l2_arb.sv",
+      "rtl/l1d_fill_router.sv",
+      "rtl/l1d_ahb_regs.sv",
+      "rtl/l1d_perf_counters.sv",
+      "rtl/l1d.sv",
+      "model/l1d_ref.sv",
+      "tb/l1d_bench_pkg.sv",
+      "tb/l1d_lsu_driver.sv",
+      "tb/l1d_l2_model.sv",
+      "tb/l1d_scoreboard.sv",
+      "tb/l1d_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -53,7 +69,9 @@
       "+test=reset_both",
       "+test=parity",
       "+test=cases"
-    ]
+    ],
+    "instance": "dut.u_slice_0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/l1d_ref.sv",
