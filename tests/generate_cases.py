@@ -172,39 +172,51 @@ for p in range(4):
 lines.append('wait 30')
 files['order_same_cycle_same_word.txt'] = lines
 
-lines = ['# six misses of one slice open, fills returned in a shuffled order, each followed by a new miss']
-first = [address(0x101 + k, k, 0, 1) for k in range(6)]
-second = [address(0x181 + k, 8 + k, 0, 2) for k in range(6)]
-for k, x in enumerate(first):
-    lines.append('at 0 l2 hold %s' % hex48(line(x)))
-    lines.append('at 0 l2 hold %s' % hex48(line(second[k])))
-for k, x in enumerate(first):
-    lines.append('at %d lsu 0 load %s %02x' % (1 + k, hex48(x), 0x20 + k))
-cycle = 40
+lines = ['# six misses open in every slice, fills returned in a shuffled order, each followed by a new miss']
+first = {}
+second = {}
+for slice_index in range(8):
+    first[slice_index] = [address(0x101 + k, k, slice_index, 1) for k in range(6)]
+    second[slice_index] = [address(0x181 + k, 8 + k, slice_index, 2) for k in range(6)]
+    for k in range(6):
+        lines.append('at 0 l2 hold %s' % hex48(line(first[slice_index][k])))
+        lines.append('at 0 l2 hold %s' % hex48(line(second[slice_index][k])))
+tag = 0
+for slice_index in range(8):
+    for k, x in enumerate(first[slice_index]):
+        lines.append('at %d lsu %d load %s %02x' % (1 + k, slice_index % 4, hex48(x), tag % 256))
+        tag += 1
+cycle = 60
 for step, k in enumerate([3, 1, 5, 0, 2, 4]):
-    lines.append('at %d l2 free %s' % (cycle, hex48(line(first[k]))))
-    lines.append('at %d lsu 1 load %s %02x' % (cycle + 20, hex48(second[step]), 0x30 + step))
-    cycle += 40
-for x in second:
-    lines.append('at %d l2 free %s' % (cycle, hex48(line(x))))
-lines.append('wait 60')
-for k, x in enumerate(first + second):
-    lines.append('at %d lsu 2 load %s %02x' % (cycle + 80, hex48(x), 0x40 + k))
-lines.append('wait 60')
+    for slice_index in range(8):
+        lines.append('at %d l2 free %s' % (cycle, hex48(line(first[slice_index][k]))))
+    for slice_index in range(8):
+        lines.append('at %d lsu %d load %s %02x' % (cycle + 30, (slice_index + 1) % 4, hex48(second[slice_index][step]), tag % 256))
+        tag += 1
+    cycle += 60
+for slice_index in range(8):
+    for x in second[slice_index]:
+        lines.append('at %d l2 free %s' % (cycle, hex48(line(x))))
+lines.append('wait 100')
+for slice_index in range(8):
+    for k, x in enumerate(first[slice_index] + second[slice_index]):
+        lines.append('at %d lsu %d load %s %02x' % (cycle + 150, (slice_index + k) % 4, hex48(x), tag % 256))
+        tag += 1
+lines.append('wait 100')
 files['miss_entry_reuse.txt'] = lines
 
-lines = ['# every set of one slice installed, the L2 changed, then a full wrap of the epoch']
-resident = [address(0x201, s, 0, 3) for s in range(32)]
-for s, x in enumerate(resident):
-    lines.append('at %d lsu 0 load %s %02x' % (s, hex48(x), s))
+lines = ['# every set of every slice installed, the L2 changed, then a full wrap of the epoch']
+resident = [address(0x201, s, slice_index, 3) for slice_index in range(8) for s in range(32)]
+for k, x in enumerate(resident):
+    lines.append('at %d lsu %d load %s %02x' % (k // 4, k % 4, hex48(x), k % 256))
 lines.append('wait 100')
 for x in resident:
-    lines.append('at 200 l2 write %s %s ffff' % (hex48(x), random_data()))
+    lines.append('at 300 l2 write %s %s ffff' % (hex48(x), random_data()))
 for k in range(256):
-    lines.append('at %d lsu 3 acquire' % (210 + k))
+    lines.append('at %d lsu 3 acquire' % (310 + k))
 lines.append('wait 200')
-for s, x in enumerate(resident):
-    lines.append('at %d lsu 1 load %s %02x' % (700 + s, hex48(x), 0x40 + s))
+for k, x in enumerate(resident):
+    lines.append('at %d lsu %d load %s %02x' % (900 + k // 4, (k + 1) % 4, hex48(x), k % 256))
 lines.append('wait 100')
 files['sweep_every_set_across_wrap.txt'] = lines
 
