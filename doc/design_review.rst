@@ -6,10 +6,13 @@ The plan of the design, Trentonite-L1D architecture, was reviewed against the
 requirements before any design work. Each finding was shown with a concrete
 failing case and was fixed in the plan (rows R1 to R15). The design was then
 reviewed again after the decisions that followed the plan (rows S1 to S4),
-and those fixes are part of Trentonite-L1D specification. Bench runs are named
-by their ``+test`` argument.
+and those fixes are part of Trentonite-L1D specification. The model check of
+the ordering and replay rules changed or sharpened two more rules (rows M1 and
+M2). Bench runs are named by their ``+test`` argument, and case files are
+replayed by bench run ``cases``.
 
-A row marked "planned" names a run that is not yet in place.
+Each bench run named below passed on the RTL of the commit that records this
+table. A row marked "planned" names a run that is not yet in place.
 
 
 Plan review
@@ -33,8 +36,11 @@ Plan review
      - A load joins only an entry that is not marked "no install" and whose
        fill has not begun. Otherwise it takes its own entry, whose line read
        follows the store. An epoch change marks all open entries.
-     - bench run test=store, test=order, test=epoch (load, acquire, load),
-       ``tests/cases/murphi_*.txt`` (planned)
+     - bench runs ``store``, ``order``, ``epoch`` (load, acquire, load),
+       ``tests/cases/r1_store_after_open_miss.txt``,
+       ``tests/cases/r1_acquire_after_open_miss.txt``,
+       ``tests/cases/murphi_join_after_store.txt``,
+       ``tests/cases/murphi_join_after_acquire.txt``
    * - R2
      - A load to word 0 joins after beat 0 has been written and is never
        answered. A store reads the tags one cycle before the tag write,
@@ -44,7 +50,8 @@ Plan review
      - On the first beat the slice stops issuing until all requests past their
        tag read has done its lookup. A request to the line being filled waits
        before the tag stage until the tag write can be read.
-     - bench run test=fill_race (planned)
+     - bench run ``fill_race``, ``tests/cases/r2_fill_race.txt``,
+       ``tests/cases/murphi_fill_line_wait.txt``
    * - R3
      - Two loads to one line granted back to back both miss. The second does
        not see the entry that the first is allocating and opens another, so
@@ -52,8 +59,10 @@ Plan review
      - high
      - The miss lookup sees entries being allocated ahead of it, and a way
        claimed by an open miss is never a victim.
-     - bench run test=fill_race (two lanes load one line in one cycle), the
-       bench assertion that no set holds one tag twice (planned)
+     - bench run ``fill_race`` (two ports load one line in one cycle),
+       ``tests/cases/r3_two_ports_one_line.txt``,
+       ``tests/cases/murphi_miss_ahead.txt``, the assertion
+       ``single_matching_way`` in the tag stage
    * - R4
      - The PDK's macro models OR each write into the old word and start
        unknown. The tag clear leaves the valid bits unknown, and no sweep,
@@ -61,8 +70,7 @@ Plan review
      - high
      - All simulations use the project's macro models, with the PDK's ports
        and read timing and a write that replaces the word.
-     - every bench run, on RTL and netlists, bench run test=reset_core (tag
-       clear) (planned)
+     - every bench run, bench run ``reset_core`` (tag clear)
    * - R5
      - A miss opens at epoch 5 and the L2 answers after 256 acquires. The
        epoch is 5 again, and the fill installs data read 255 acquires
@@ -70,9 +78,9 @@ Plan review
      - high
      - All open miss entries are marked "no install" when the slice's epoch
        changes.
-     - bench run test=epoch (a fill held while 256 acquires pass), Model
-       checking of the ordering rules, ``tests/cases/murphi_*.txt``
-       (planned)
+     - bench run ``epoch`` (a fill held while 256 acquires pass),
+       ``tests/cases/r5_held_fill_across_wrap.txt``,
+       ``tests/cases/murphi_join_after_acquire.txt``, ``make model``
    * - R6
      - With eight misses open, a ninth load misses at edge 4 with no entry
        and no way to replay. With the store queue full, a store merges into
@@ -80,8 +88,9 @@ Plan review
      - high
      - A request enters the tag stage only with its response credit, miss
        entry and store queue entry reserved, counting the loads in flight.
-     - bench run test=miss (nine lines missing in one slice, slow L2),
-       test=store (store queue full, ``l2_req_ready`` low) (planned)
+     - bench runs ``miss`` (nine lines missing in one slice, slow L2) and
+       ``store`` (store queue full, ``l2_req_ready`` low),
+       ``tests/cases/r6_miss_and_store_queues_full.txt``
    * - R7
      - The response link has one buffer entry a slice for a loop of 3 to 4
        cycles, so four lanes on four slices get 16 to 21 B per cycle instead
@@ -91,14 +100,16 @@ Plan review
      - Each credited buffer holds at least its loop on the placed design,
        6 entries in the slice input buffer and at first 4 in the response
        crossbar (raised to 6 by S2).
-     - bench run test=workload, ``FIGURE hit_bytes_per_cycle`` (planned)
+     - bench run ``workload``, ``FIGURE hit_bytes_per_cycle`` 64.00,
+       ``tests/cases/review_streaming_hits.txt``
    * - R8
      - The busiest spine cut carries about 2,435 wires, and a 60 um spine
        offers only 2,187 tracks of M4 and M6 at full use.
      - high
      - The spine height is set from that cut at 70% of the tracks, about
        100 um, and the die grows to about 434 x 494 um.
-     - top global route, overflow and congestion map (planned)
+     - top placement run: global route overflow 27 tracks, 0.0% of the die
+       above 100%, 73% of the M4 and M6 tracks used at the busiest cut
    * - R9
      - A producer stores data to slice 0 and a flag to slice 1. The flag
        reaches the L2 first and a consumer reads stale data, and the LSU has
@@ -107,7 +118,9 @@ Plan review
      - A release holds all later grants until the earlier stores have been
        accepted on the L2 port, and the L2 performs requests in the order it
        accepts them.
-     - bench run test=order (release order checked by the L2 model) (planned)
+     - bench run ``order`` (release order checked by the L2 model),
+       ``tests/cases/r9_release_order.txt``,
+       ``tests/cases/murphi_release_order.txt``
    * - R10
      - The data macros put about 2.9 W/mm2 under the top's mesh. At that
        density the top's share of the static drop in the first split, 2%,
@@ -116,7 +129,8 @@ Plan review
      - The drop is split 0.75% in the slice and 2.25% at the top, M8 and M9
        are denser over the macro bands, and the strap area under each bump's
        pad is a source.
-     - sign-off static IR drop of the slice and the top (planned)
+     - sign-off static IR drop of the slice and the top (planned, no routed
+       database yet)
    * - R11
      - A strap wider than the minimum beside a reserved track reaches into
        the space that the track needs, so the reserved-track count is not
@@ -124,7 +138,8 @@ Plan review
      - medium
      - Straps are groups of minimum-width wires on the three free tracks of
        each group of four.
-     - sign-off rule check of the slice and top routed databases (planned)
+     - sign-off rule check of the slice and top routed databases (planned, no
+       routed database yet)
    * - R12
      - A 192 um slice mirrored about x at a grid origin puts its M6 tracks
        0.032 um off the top's grid, so no chip net can use the reserved
@@ -132,21 +147,22 @@ Plan review
      - medium
      - The south row is placed so that its mirrored tracks, the reserved ones
        included, lie on the top's grid and in phase with the north row.
-     - floorplan check in CI, top floorplan run (planned)
+     - floorplan check in CI (track phase of the south row), top placement
+       run
    * - R13
      - A request refused for want of a credit in the acquire's cycle is given
        the new epoch, while the order table placed requests "in the acquire's
        cycle" before the acquire.
      - medium
      - The order table speaks of requests granted in the acquire's cycle.
-     - bench run test=order (planned)
+     - bench run ``order``, ``tests/cases/r13_acquire_cycle.txt``
    * - R14
      - A counter read as two words tears across a carry, and up to eight
        events arrive in one cycle.
      - low
      - The high word is latched by the read of the low word, and the counters
        add 0 to 8 a cycle.
-     - bench run test=ahb (counter tear) (planned)
+     - bench run ``ahb`` (counter tear)
    * - R15
      - Parity over "each quarter of 42 bits" does not divide evenly, and the
        request link is driven through the spine-stop select, not straight
@@ -154,7 +170,7 @@ Plan review
      - low
      - Parity bit k covers the bits i with i mod 4 = k. The select is stated
        as the one link driven through logic.
-     - bench run test=parity, slice placement run (port budgets) (planned)
+     - bench run ``parity``, slice placement run (port budgets)
 
 
 Second review
@@ -177,18 +193,21 @@ Second review
        not match the line, so it merges nothing, and a load after the acquire
        hits the line and returns the bytes from before the store.
      - high
-     - A hit compares the line epoch with the slice's current epoch, and the
-       request carries no epoch.
-     - bench run test=epoch, test=order, ``tests/cases/review_s1.txt``,
-       ``tests/cases/murphi_*.txt`` (planned)
+     - The case holds for the plan. The design fixes it: a hit compares the
+       line epoch with the slice's current epoch, and the request carries no
+       epoch.
+     - ``tests/cases/review_epoch_change_with_queued_store.txt`` in bench
+       run ``cases``, which passes
    * - S2
      - Four response slots for a six-cycle loop. The slot is taken when a
        load enters the tag stage and returns six cycles later, so four slots
        let a slice stream only four loads in six cycles, about 43 B per cycle
        over four lanes.
      - high
-     - ``RSP_BUFFER_DEPTH`` is 6 for each slice.
-     - bench run test=workload, ``FIGURE hit_bytes_per_cycle`` (planned)
+     - The case holds for the plan. The design fixes it with
+       ``RSP_BUFFER_DEPTH`` = 6 for each slice.
+     - bench run ``workload``, each port on its own slice, which measures
+       64 B per cycle
    * - S3
      - A tag bit error that makes two ways match. The corrupted way's tag
        equals the tag of a line in another way of the set. Both ways match
@@ -196,17 +215,55 @@ Second review
        so a load may return the wrong way's word and a store may merge into
        it.
      - high
-     - Parity is checked on all matching ways. On an error all matching ways
-       are invalidated, a load becomes a miss, and a store merges nothing and
-       still goes to the L2.
-     - bench run test=parity (two matching ways) (planned)
+     - The case holds for the plan. The design fixes it: parity is checked
+       on all matching ways. On an error all matching ways are invalidated, a
+       load becomes a miss, and a store merges nothing and still goes to the
+       L2.
+     - bench run ``parity`` (two matching ways), which passes
    * - S4
      - A core reset during an AHB counter read. The core half of the
        handshake is cleared and never answers, so ``ahb_hreadyout`` stays 0
        and the fabric bus hangs.
      - high
-     - A waiting core-register read ends with the two-cycle ERROR response
-       when the core reset is seen, and a core-register read issued during
-       the core reset or the tag clear gets the same response.
-     - bench run test=reset_core, test=reset_both (each cycle of a transfer
-       between the clocks) (planned)
+     - The case holds for the plan. The design fixes it: a waiting
+       core-register read ends with the two-cycle ERROR response when the
+       core reset is seen, and a core-register read issued during the core
+       reset or the tag clear gets the same response.
+     - bench run ``reset_core``, which passes, and ``reset_both`` (each
+       cycle of a transfer between the clocks)
+
+
+Model check
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Load A to line X misses and opens an entry, and a store S to X and a
+       load B to X follow on one port. B looks up while S is in the data
+       stage, before the "no install" mark of S is written. B joins the
+       entry and returns the word from before S.
+     - high
+     - The miss lookup treats a store to the same line in the data stage as
+       a mark already written. In the slice this holds because each store
+       blocks issue in the next cycle.
+     - ``tests/cases/murphi_store_mark_ahead.txt``,
+       ``tests/cases/murphi_store_hit_bubble.txt``, ``make model``
+   * - M2
+     - A load of X granted before an acquire misses after the slice has taken
+       the new epoch and installs X in a free way beside the stale copy. X
+       then lies in two valid ways, with epochs e and e+1, and the rule that
+       no line sits in two valid ways fails although only one way matches.
+     - low
+     - The ownership property is that no two valid ways hold one line with
+       one epoch. The assertion counts matching ways, and the sweep clears
+       the stale copy before its epoch comes back.
+     - ``tests/cases/murphi_stale_copy.txt``, the assertion
+       ``single_matching_way``, ``make model``

@@ -311,10 +311,10 @@ LSU request
 A request is accepted on lane p at a rising ``clk_core`` edge at which
 ``lsu_req_valid[p]`` and ``lsu_req_ready[p]`` are both 1. Nothing is taken in
 any other cycle, so the LSU need not hold a refused request. ``lsu_req_ready``
-is the registered "not full" of the lane's two-entry queue and does not depend
-on ``lsu_req_valid`` in the same cycle. It is also 0 on all lanes during a
-core reset, during the tag clear after it, and while an acquire waits at an
-epoch wrap for an unfinished sweep.
+is driven from a register and gives the "not full" of the lane's two-entry
+queue. It does not depend on ``lsu_req_valid`` in the same cycle. It is also 0
+on all lanes during a core reset, during the tag clear after it, and while an
+acquire waits at an epoch wrap for an unfinished sweep.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +454,10 @@ the data phase.
 
 The ERROR response takes two cycles. In the first ``ahb_hreadyout`` is 0 and
 ``ahb_hresp`` is 1, and in the second both are 1. ``ahb_hrdata`` is
-don't-care with an ERROR. A core-register read has no fixed count of wait
-states (est. 4 to 6 ``clk_fabric`` cycles). The testbench must wait for
-``ahb_hreadyout`` rather than count cycles.
+don't-care with an ERROR. At 1.0 GHz and 250 MHz a ``STATUS`` read takes 4
+wait states and a counter read 5. The count depends on the phase of the two
+clocks, so the testbench must wait for ``ahb_hreadyout`` rather than count
+cycles.
 
 While ``rst_fabric_n`` is low the slave drives ``ahb_hreadyout`` 1,
 ``ahb_hresp`` 0 and ``ahb_hrdata`` 0, and it takes no transfer. Its master
@@ -558,8 +559,8 @@ slice's constraints.
        ``req_wdata[127:0]``, ``req_mask[15:0]``, ``req_port[1:0]``,
        ``req_tag[7:0]`` in, ``req_credit`` out
      - One request a cycle at most, sent only against a credit. The slice
-       input buffer holds 6 entries, and ``req_credit`` pulses when an entry
-       leaves for the tag stage.
+       input buffer holds 6 entries, and ``req_credit`` pulses one edge after
+       an entry leaves for the tag stage.
    * - ``rsp_``
      - ``rsp_valid``, ``rsp_port[1:0]``, ``rsp_tag[7:0]``,
        ``rsp_data[127:0]`` out, ``rsp_credit`` in
@@ -615,33 +616,59 @@ with the other.
        crossbars, the slices with their miss and store queues, the counters
        and the epoch (to 0).
        ``lsu_req_ready``, ``wb_valid``, ``l2_req_valid`` and
-       ``l2_fill_ready`` are 0. Loads in flight get no writeback, and stores
-       not yet accepted on the L2 port are lost. Core-register reads end with
+       ``l2_fill_ready`` are 0 from the edge given below. Loads in flight
+       get no writeback, and stores not yet accepted on the L2 port are
+       lost. Core-register reads end with
        ERROR. ``CTRL`` keeps its value.
      - Each slice writes zero words to all 32 sets of its four tag macros in
        32 cycles, then gives its credits. ``lsu_req_ready`` rises when all
-       slices have given their request credits (est. 45 ``clk_core`` cycles
-       after ``rst_core_n`` rises). Core-register reads end with ERROR until
-       the tag clear is done.
+       slices have given their request credits. Core-register reads end with
+       ERROR until the tag clear is done.
    * - fabric alone
      - The AHB slave and ``CTRL`` reset. The slave
        drives ``ahb_hreadyout`` 1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0 and
        takes no transfer. The core half of a pending read handshake is
        cleared. Core traffic goes on.
      - ``ENABLE`` is 1 and reaches the slices through the synchronizer. The
-       slave takes each transfer sampled at the third rising ``clk_fabric``
-       edge after ``rst_fabric_n`` rises, or later.
+       slave takes transfers again as given below.
    * - both
      - Both of the above.
      - Both of the above, independently of the order in which the two resets
        end.
 
+The core reset passes a two-flop synchronizer and one fan-out register stage,
+which has the same depth for the slices and the top's units. The fabric reset
+passes a two-flop synchronizer. Edges are counted from the change of the pin,
+the first rising edge after it being edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pin change
+     - Effect at the ports
+   * - ``rst_core_n`` falls
+     - ``lsu_req_ready``, ``wb_valid``, ``l2_req_valid`` and
+       ``l2_fill_ready`` take their reset value at the 4th ``clk_core`` edge.
+       A sample at that edge still sees the old value.
+   * - ``rst_core_n`` rises
+     - The tag clear runs, then the slices give their credits.
+       ``lsu_req_ready`` is 1 after the 45th ``clk_core`` edge, or the 46th
+       when the rise comes too close to an edge to be sampled at it, so the
+       first request can be accepted one edge later.
+   * - ``rst_fabric_n`` falls
+     - The ``clk_fabric`` registers reset at the 3rd ``clk_fabric`` edge.
+   * - ``rst_fabric_n`` rises
+     - Transfers sampled at the first two ``clk_fabric`` edges are ignored.
+       The slave takes each transfer sampled at the 3rd edge or later.
+
 Each reset must be held low for at least 20 ns, which is 20 ``clk_core``
 cycles and 5 ``clk_fabric`` cycles. A pulse of that length is seen low at no
-fewer than 4 consecutive ``clk_fabric`` edges and 19 ``clk_core`` edges. That
-is enough for the synchronizers on both sides to pass it, for each half of
-each crossing handshake to clear, and for the fabric side to see a core reset
-and end a waiting read with ERROR.
+fewer than 4 consecutive ``clk_fabric`` edges and 19 ``clk_core`` edges. The
+core logic needs 4 ``clk_core`` cycles of it and the fabric logic
+3 ``clk_fabric`` cycles (12 ns). Each half of each crossing handshake clears,
+and the fabric side sees a core reset and ends a waiting read with ERROR,
+after about 16 ns. All three fit within the 20 ns.
 
 A core-register read that is waiting when ``rst_core_n`` falls ends within
 6 ``clk_fabric`` cycles of the fall, counting 3 cycles for the fabric side's
@@ -798,4 +825,4 @@ Order table
        port are lost, and transfers on the L2 port are abandoned.
 
 The ordering rules of the request crossbar and the slice are model checked as
-described in Model checking of the ordering rules.
+described in Model check of the ordering and replay rules.
