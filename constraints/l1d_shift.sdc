@@ -1,0 +1,45 @@
+# times in ps, capacitance in fF
+source /opt/signoff/sdc.tcl
+
+# clocks
+# both clocks come from the tester at 10 ns in shift, where only the chains carry data, so the two are
+# timed as one synchronous pair and the crossing bounds of the functional mode are left out
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_fabric}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
+
+# scan_en holds every scan flop in shift
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the tag and data macros have a typical view only, so their arcs carry 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_32x46 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_32x46 */fakeram_256x128}]
+
+# tester ports
+set tester_inputs [all_inputs -no_clocks]
+set tester_outputs [all_outputs]
+
+# clk_core
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 2000 $tester_inputs
+set_input_delay {*}$core -min 0 $tester_inputs
+set_output_delay {*}$core -max 2000 $tester_outputs
+set_output_delay {*}$core -min 0 $tester_outputs
+
+# clk_fabric
+set fabric [at_mean_arrival clk_fabric]
+set_input_delay {*}$fabric -max 2000 -add_delay $tester_inputs
+set_input_delay {*}$fabric -min 0 -add_delay $tester_inputs
+set_output_delay {*}$fabric -max 2000 -add_delay $tester_outputs
+set_output_delay {*}$fabric -min 0 -add_delay $tester_outputs

@@ -1,0 +1,60 @@
+L1D_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+L1D_SCRIPTS := $(L1D_ROOT)/flow/scripts
+
+export DESIGN_NAME = l1d
+export DESIGN_NICKNAME = l1d
+export PLATFORM = asap7
+export WORK_HOME ?= $(L1D_ROOT)/build/l1d/flow
+export NUM_CORES ?= 4
+
+# sources, libraries and views
+# the slices come as their placed abstract and slow-corner Liberty
+export VERILOG_FILES = $(L1D_ROOT)/rtl/l1d_pkg.sv $(filter-out %/l1d_pkg.sv,$(sort $(wildcard $(L1D_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(L1D_ROOT)/constraints/l1d_func.sdc
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export L1D_SLICE_VIEWS ?= $(L1D_ROOT)/build/l1d_slice/abstract
+export L1D_SLICE_LIB ?= $(L1D_SLICE_VIEWS)/l1d_slice_slow.lib
+export ADDITIONAL_LEFS = $(L1D_SLICE_VIEWS)/l1d_slice.lef
+export ADDITIONAL_LIBS = $(L1D_SLICE_LIB) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+# two rows of four 93.312 x 186.624 um slices about a spine of 100 um, with 10.368 um channels,
+# margins of 7.7 to 8.8 um west and east and about 5 um north and south. the die and spine are derived
+# in Trentonite-L1D specification, section Sizes and margins.
+export DIE_AREA = 0 0 420.864 483.3
+export CORE_AREA = 0 0 420.864 483.3
+export L1D_SPINE_HEIGHT = 100
+export L1D_CHANNEL_WIDTH = 10
+# local m6 track index, modulo 4, that the slice keeps free
+export L1D_SLICE_M6_RESERVED = 0
+export POST_FLOORPLAN_TCL = $(L1D_SCRIPTS)/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# pins
+export IO_CONSTRAINTS = $(L1D_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# power grid
+export PDN_TCL = $(L1D_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(L1D_SCRIPTS)/top_pdn_m7.tcl
+
+# placement
+export PLACE_DENSITY = 0.35
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/top_port_buffers.tcl
+export PRE_RESIZE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
