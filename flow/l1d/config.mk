@@ -48,6 +48,12 @@ export PLACE_DENSITY = 0.35
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
+
+# scan: the top's own chains 32 to 39, the clk_fabric registers alone on the last one, stitched by place
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(L1D_SCRIPTS)/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 32
+export SCAN_CHAINS = 8
+export SCAN_OWN_CHAIN_CLOCK = clk_fabric
 export PRE_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/top_port_buffers.tcl
 export PRE_RESIZE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl

@@ -1,24 +1,66 @@
 set block [ord::get_db_block]
-set chains 4
 
-# scan flops by place
+# the slice's four chains by default; the top numbers its own from 32 and gives the flops of a second
+# clock a chain of their own, so that no chain changes clock
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+set chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 4}]
+set own_clock [expr {[info exists ::env(SCAN_OWN_CHAIN_CLOCK)] ? $::env(SCAN_OWN_CHAIN_CLOCK) : ""}]
+
+# nets of the separate clock, through buffers and clock gates
+set own_nets {}
+if {$own_clock ne ""} {
+  set pending [list [[$block findBTerm $own_clock] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $own_nets [$net getName]]} continue
+    dict set own_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+        lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]] && $pin eq "A"} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+}
+
+# scan flops by place, those of the separate clock apart
 set flops {}
+set own_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [dict exists $own_nets [$clock_net getName]]} {
+      lappend own_flops [list $x $y $inst]
+    } else {
+      lappend flops [list $x $y $inst]
+    }
   }
 }
 if {![llength $flops]} {
   error "no scan flops to stitch"
 }
 set flops [lsort -integer -index 0 $flops]
-set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+set shared_chains [expr {$own_clock ne "" ? $chains - 1 : $chains}]
+set per_chain [expr {int(ceil([llength $flops] / double($shared_chains)))}]
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  # each chain takes one strip of the slice, west to east. it runs north through the strip's west half
-  # and back south through its east half, so that both ends lie near the south edge.
-  set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+for {set position 0} {$position < $chains} {incr position} {
+  set chain [expr {$first_chain + $position}]
+
+  # each chain takes one strip, west to east. it runs north through the strip's west half and back
+  # south through its east half, so that both ends lie near the south edge.
+  if {$position < $shared_chains} {
+    set strip [lrange $flops [expr {$position * $per_chain}] [expr {($position + 1) * $per_chain - 1}]]
+  } else {
+    set strip [lsort -integer -index 0 $own_flops]
+  }
+  if {![llength $strip]} {
+    error "scan chain $chain has no flops"
+  }
   set half [expr {[llength $strip] / 2}]
   set order [concat \
     [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
