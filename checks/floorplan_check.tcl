@@ -275,6 +275,27 @@ if {$level eq "l1d"} {
   }
   verdict pin_sides [expr {![llength $wrong]}] "[llength $wrong] pins off their edge [lrange $wrong 0 4]"
 
+  # reserved M7 tracks: every fourth track of the die, each held free over its whole height
+  set m7_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+  set m7_tracks [$m7_grid getGridX]
+  set held {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+      dict set held [expr {([$box xMin] + [$box xMax]) / 2}] 1
+    }
+  }
+  set missing 0
+  set expected 0
+  for {set index 3} {$index < [llength $m7_tracks]} {incr index 4} {
+    incr expected
+    if {![dict exists $held [lindex $m7_tracks $index]]} {
+      incr missing
+    }
+  }
+  verdict reserved_m7_tracks [expr {$missing == 0 && [dict size $held] == $expected}] \
+    "[dict size $held] M7 tracks held free, $expected expected, $missing of them missing"
+
   verdict routing_layers [expr {[setting MAX_ROUTING_LAYER] eq "M7" && [setting MIN_CLK_ROUTING_LAYER] eq "M6"}] \
     "signals to [setting MAX_ROUTING_LAYER], clock trunks from [setting MIN_CLK_ROUTING_LAYER]"
 }
