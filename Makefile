@@ -2,7 +2,7 @@ SHELL := /bin/bash
 SIGNOFF := signoff
 LEVELS := l1d_slice l1d
 
-.PHONY: all ci model bench mutants early check-placed check-placed-fault check-floorplan check-floorplan-fault slice top signoff
+.PHONY: all ci pictures model bench mutants early check-placed check-placed-fault check-floorplan check-floorplan-fault slice top signoff
 
 all: top
 
@@ -58,5 +58,18 @@ check-placed: slice-place
 
 check-placed-fault: check-placed
 	checks/placed_fault.sh build/l1d_slice/abstract/l1d_slice.def constraints/l1d_slice_func.sdc
+
+# layout pictures for the documents, drawn from each level's placed DEF and scaled down
+pictures:
+	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice views STAGE=3_place
+	$(MAKE) -f tools/tools.mk LEVEL=l1d views STAGE=3_place
+	mkdir -p build/pictures doc/images
+	QT_QPA_PLATFORM=offscreen DEF=build/l1d_slice/abstract/l1d_slice.def IMAGE=build/pictures/l1d_slice.png \
+	  openroad -exit -no_init flow/scripts/layout_picture.tcl > build/pictures/l1d_slice.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=build/l1d/abstract/l1d.def IMAGE=build/pictures/l1d.png \
+	  EXTRA_LEF=build/l1d_slice/abstract/l1d_slice.lef \
+	  openroad -exit -no_init flow/scripts/layout_picture.tcl > build/pictures/l1d.log 2>&1
+	convert build/pictures/l1d_slice.png -resize 240x doc/images/l1d_slice_placed.png
+	convert build/pictures/l1d.png -resize 560x doc/images/l1d_placed.png
 
 ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorplan check-floorplan-fault
