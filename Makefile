@@ -9,14 +9,14 @@ all: top
 # model checking of the ordering rules, outside CI
 include model/murphi/model.mk
 
-# bench and mutants of each level
+# bench of each level, coverage and mutants over the whole RTL
 bench: $(LEVELS:%=bench-%)
 
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
 mutants:
-	$(SIGNOFF) run signoff/l1d.toml --only mutants --out build/signoff/l1d.mutants
+	$(SIGNOFF) run signoff/l1d.toml --only coverage,mutants --out build/signoff/l1d.mutants
 
 # layout, stage by stage from the saved database of the stage before
 slice-%:
