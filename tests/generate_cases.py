@@ -172,7 +172,7 @@ for p in range(4):
 lines.append('wait 30')
 files['order_same_cycle_same_word.txt'] = lines
 
-lines = ['# six misses open in every slice, fills returned in a shuffled order, each followed by a new miss']
+lines = ['# six misses open in every slice, fills returned in a shuffled order, each with a new miss queued behind it']
 first = {}
 second = {}
 for slice_index in range(8):
@@ -191,7 +191,7 @@ for step, k in enumerate([3, 1, 5, 0, 2, 4]):
     for slice_index in range(8):
         lines.append('at %d l2 free %s' % (cycle, hex48(line(first[slice_index][k]))))
     for slice_index in range(8):
-        lines.append('at %d lsu %d load %s %02x' % (cycle + 30, (slice_index + 1) % 4, hex48(second[slice_index][step]), tag % 256))
+        lines.append('at %d lsu %d load %s %02x' % (cycle - 10, (slice_index + 1) % 4, hex48(second[slice_index][step]), tag % 256))
         tag += 1
     cycle += 60
 for slice_index in range(8):
