@@ -21,8 +21,15 @@ OPENROAD = openroad
 # scan twin. the SDFH flops stay free, so that repair can size the scan flops that the floorplan swaps in.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG*
 
+# the tree builder spends skew on setup unless a limit bounds it. the slice's budget is 300 ps of
+# insertion, and its registers and macros should lie within 30 ps of each other. the sink slew aim at
+# the slow corner keeps the typical clock-pin slew under 60 ps.
+CTS_ARGS = -repair_clock_nets -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_sink_slew 60
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LEVEL_CONFIG) \
+  CTS_ARGS='$(CTS_ARGS)' \
   WORK_HOME=$(LEVEL_BUILD)/flow \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(LEVEL_NETLIST) \
@@ -30,7 +37,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(LEVEL_RESULTS)/1_2_yosys.v -o $(LEVEL_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan globalplace place cts route finish views timing picture
+.PHONY: synth floorplan globalplace place cts globalroute route finish final handoff views timing stage-timing picture routed-picture
 
 synth: $(LEVEL_NETLIST)
 
@@ -63,6 +70,9 @@ place: floorplan
 cts: place
 	$(FLOW) cts
 
+globalroute: cts
+	$(FLOW) grt
+
 route: cts
 	$(FLOW) route
 
@@ -73,7 +83,8 @@ finish: route
 redo-%:
 	$(FLOW) do-$*
 
-# placed DEF and abstract LEF for the level above
+# DEF and netlist of a stage for the placed checks. the abstract LEF of the level above comes from the
+# routed database only (handoff), so a placed run no longer overwrites it.
 STAGE ?= 3_place
 views:
 	mkdir -p $(LEVEL_BUILD)/abstract
@@ -81,14 +92,51 @@ views:
 	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/scripts/placed_views.tcl \
 	  > $(LEVEL_BUILD)/abstract/views.log 2>&1 || (tail -20 $(LEVEL_BUILD)/abstract/views.log; exit 1)
 
+# routed database, DEF, GDS, netlist and parasitics that sign-off and the level above read
+FINAL_STAGE ?= 6_final
+LEVEL_FINAL = $(LEVEL_BUILD)/final
+final: finish
+	mkdir -p $(LEVEL_FINAL)
+	for kind in odb def gds v spef sdc; do \
+	  cp $(LEVEL_RESULTS)/$(FINAL_STAGE).$$kind $(LEVEL_FINAL)/$(LEVEL).$$kind || exit 1; \
+	done
+
+# abstract LEF and one Liberty timing model a corner, each corner in a session of its own
+VIEW_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_views.sdc
+VIEW_CORNERS = slow typical fast
+handoff: final
+	mkdir -p $(LEVEL_BUILD)/abstract
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=handoff_lef \
+	  VIEW_STAGE=$(FINAL_STAGE) VIEW_LEF=$(LEVEL_BUILD)/abstract/$(LEVEL).lef > /dev/null
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_timing_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEW_STAGE=$(FINAL_STAGE) \
+	    VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib > /dev/null || exit 1; \
+	  test -s $(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib || exit 1; \
+	done
+
 # worst paths at the slow corner with placement parasitics
 timing:
 	mkdir -p $(LEVEL_BUILD)/reports
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=$(STAGE)_timing \
 	  TIMING_STAGE=$(STAGE) TIMING_REPORT=$(LEVEL_BUILD)/reports/$(STAGE)_timing.txt
 
+# slack by corner, clock arrival and slew at the sinks, worst paths of a stage after the tree; the
+# typical corner is loaded too, since the clock-pin slew limit is set there
+TIMING_SDC ?= $(STAGE).sdc
+stage-timing:
+	mkdir -p $(LEVEL_BUILD)/reports
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_stage_timing.tcl RUN_LOG_NAME_STEM=$(STAGE)_stage_timing \
+	  TIMING_STAGE=$(STAGE) TIMING_STAGE_SDC=$(TIMING_SDC) TIMING_REPORT=$(LEVEL_BUILD)/reports/$(STAGE)_stage_timing.txt \
+	  CORNERS='slow fast typical' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > /dev/null
+
 # openroad draws the layout, since laypnr draws none
 picture:
 	mkdir -p $(LEVEL_BUILD)/reports
 	QT_QPA_PLATFORM=offscreen DEF=$(LEVEL_BUILD)/abstract/$(LEVEL).def IMAGE=$(LEVEL_BUILD)/reports/$(LEVEL).png \
 	  $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/flow/scripts/layout_picture.tcl > $(LEVEL_BUILD)/reports/picture.log 2>&1
+
+routed-picture:
+	mkdir -p $(LEVEL_BUILD)/reports
+	QT_QPA_PLATFORM=offscreen DEF=$(LEVEL_FINAL)/$(LEVEL).def IMAGE=$(LEVEL_BUILD)/reports/$(LEVEL)_routed.png \
+	  $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/flow/scripts/layout_picture.tcl > $(LEVEL_BUILD)/reports/routed_picture.log 2>&1
