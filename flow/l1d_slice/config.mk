@@ -61,10 +61,12 @@ export PRE_CTS_TCL = $(SLICE_HOOKS)/cell_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_HOOKS)/slice_post_cts.tcl
 export SLICE_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 20
+# hold inside the slice reads 4 to 6 ps worse in flat timing of the whole cache than alone, and
+# extraction moves it a few ps more
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M5
-export PRE_GLOBAL_ROUTE_TCL = $(SLICE_HOOKS)/cell_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_HOOKS)/slice_pre_route.tcl
