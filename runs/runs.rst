@@ -6,7 +6,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the typi
 30 ps of setup uncertainty, pinned to four threads. Slack is in ps, area in um2 (cells and macros
 within the level, slices excluded at the top), overflow in global-route tracks. Hold is the worst hold
 slack at the fast corner with ideal clocks. A dash marks a figure that the stage does not give. The
-records behind the rows are Slice through placement and Top through placement.
+records behind the rows are Slice through placement, Slice sign-off and Top through placement.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,27 @@ records behind the rows are Slice through placement and Top through placement.
      - -
      - -
      - 8,876
-     - store queue of 10 entries, run of record
+     - store queue of 10 entries, placement of record
+   * - l1d_slice
+     - backend 1
+     - routed
+     - +102.9 (sign-off)
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 9,247
+     - first whole sign-off fails the drop at the tag macros (1.05%)
+   * - l1d_slice
+     - backend 3
+     - sign-off
+     - +102.6 (sign-off)
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 9,246
+     - own grid for the tag macros, SIGNOFF PASS
    * - l1d
      - 5
      - detailed placement
