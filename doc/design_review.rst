@@ -107,7 +107,8 @@ Plan review
        offers only 2,187 tracks of M4 and M6 at full use.
      - high
      - The spine height is set from that cut at 70% of the tracks, about
-       100 um, and the die grows to about 434 x 494 um.
+       100 um, and the die grows to about 434 x 494 um (99.808 um and
+       420.864 x 483.3 um as built).
      - top placement run: global route overflow 27 tracks, 0.0% of the die
        above 100%, 73% of the M4 and M6 tracks used at the busiest cut
    * - R9
@@ -129,8 +130,8 @@ Plan review
      - The drop is split 0.75% in the slice and 2.25% at the top, M8 and M9
        are denser over the macro bands, and the strap area under each bump's
        pad is a source.
-     - sign-off static IR drop of the slice and the top (planned, no routed
-       database yet)
+     - slice sign-off run, static drop 0.599% (0.596% on VDD) after the
+       tag macros got their own strap grid, the top's drop planned
    * - R11
      - A strap wider than the minimum beside a reserved track reaches into
        the space that the track needs, so the reserved-track count is not
@@ -138,8 +139,9 @@ Plan review
      - medium
      - Straps are groups of minimum-width wires on the three free tracks of
        each group of four.
-     - sign-off rule check of the slice and top routed databases (planned, no
-       routed database yet)
+     - rule check ``checks/rule_check.tcl`` on the routed databases, 0 shapes
+       on the slice's reserved M6 tracks and 0 on the top's reserved M7
+       tracks
    * - R12
      - A 192 um slice mirrored about x at a grid origin puts its M6 tracks
        0.032 um off the top's grid, so no chip net can use the reserved

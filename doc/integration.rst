@@ -4,14 +4,18 @@ Trentonite-L1D integration notes
 
 Trentonite-L1D is delivered to chip integration as one hard block, the top
 ``l1d`` with its eight ``l1d_slice`` partitions placed inside it. The die is
-about 434 x 494 um (est.). The block routes its signals on M1 to M7, carries
-only supply on M8 and M9, and leaves one M7 track in four and one M6 track in
-four over each slice free for nets of the compute unit that cross it. Its
-ports are specified in Trentonite-L1D interface, and its design in
-Trentonite-L1D specification.
+420.864 x 483.3 um. The block routes its signals on M2 to M7, carries only
+supply on M8 and M9, and leaves one M7 track in four over the whole block and
+one M6 track in four over each slice row free for nets of the compute unit
+that cross it. Its ports are specified in Trentonite-L1D interface, and its
+design in Trentonite-L1D specification.
 
-The RTL is in trial, and no layout of the block has been built yet. Each view
-and figure below is therefore planned or estimated, as marked.
+The RTL is frozen, and an RTL change now needs a reason from a report, a
+review or a failing test. The slice has been routed and has passed sign-off,
+and its views are delivered. The top has been routed and closes timing with
+the slice's views, but it has not been signed off and its views are not yet
+delivered. Figures of the top below come from its routed database, and items
+still open are marked planned or estimated.
 
 
 Clocks
@@ -34,13 +38,14 @@ Clocks
      - 100 MHz
      - AHB slave only, asynchronous to ``clk_core``.
 
-Both clock pins are on the south edge. The block's insertion delay from
+Both clock pins are on M7 on the south edge. The block's insertion delay from
 the ``clk_core`` pin to any register is at most 600 ps, and its skew at most
-100 ps. The chip's clock tree must balance the block's neighbours on
-``clk_core`` against that insertion, because the port budgets are counted
-from the clock edge at the pin. The two clocks are asynchronous, and each
-crossing between them inside the block goes through a two-flop synchronizer.
-Setup uncertainty is 30 ps and hold uncertainty 8 ps.
+100 ps. The routed block measures 489 ps of insertion and 51 ps of skew at SS,
+and 307 ps and 42 ps at FF. The chip's clock tree must balance the block's
+neighbours on ``clk_core`` against that insertion, because the port budgets are
+counted from the clock edge at the pin. The two clocks are asynchronous, and
+each crossing between them inside the block goes through a two-flop
+synchronizer. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 
 Resets
@@ -67,36 +72,42 @@ Each group of ports lies on the edge that faces its neighbour.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 24 10 12 42
+   :widths: 10 18 8 14 12 38
 
    * - Edge
      - Neighbour
      - Pins
+     - Layers
      - Clock
      - Budget outside the block (``func``)
    * - west
      - LSU
      - 816
+     - M4, M6
      - ``clk_core``
      - inputs 450 ps, ``lsu_req_ready`` 400 ps
    * - east
      - register file
      - 548
+     - M4, M6
      - ``clk_core``
      - outputs 400 ps
    * - north
      - L2
      - 465
+     - M5
      - ``clk_core``
      - 550 ps each way
    * - south
      - AHB master
      - 86
+     - M5
      - ``clk_fabric``
      - 2.0 ns each way
    * - south
      - clocks, resets, scan
      - 85
+     - M5, clocks on M7
      - both
      - scan ports 2.0 ns in ``shift``
 
@@ -106,10 +117,14 @@ the block, and no path runs from an input port to an output port. The
 writeback lanes have no ready, so the register-file neighbour must take a
 writeback in each cycle in which ``wb_valid`` is 1.
 
-The 816 pins of the west edge need 1.7 pins per um of its 494 um, and the
-465 pins of the north edge 1.1 per um of its 434 um. The pin layers and the
-exact pin positions are set in the top floorplan (planned) and will be given
-in the LEF.
+The LSU and writeback pins lie on the west and east edges within the height
+of the spine (y = 191.776 to 291.584 um), where their queues are placed. The
+816 west pins take 8.2 pins per um of that span. The L2 pins lie on the north
+edge within 110 um of its middle, over the columns of the L2 arbiter and fill
+router, and the AHB, reset and scan pins on the south edge within 150 um of
+its middle. ``clk_core`` and ``clk_fabric`` are at x = 211.216 um and
+211.728 um, in the centre channel of the south row. The exact pin positions
+will be given in the block's LEF.
 
 
 Routing over the block
@@ -126,36 +141,72 @@ Nets of the compute unit may cross the block on the reserved tracks.
      - Free for chip nets
    * - M6
      - horizontal
-     - One track in four over each slice, in the same phase in both slice
-       rows, on the top's M6 grid (y = 0.016 + 0.064 j um).
+     - One track in four over each slice row, at y = 0.016 + 0.256 k um in
+       the block's frame (729 tracks a row). Each slice reserves
+       y = 0.016 + 0.256 k um in its own frame, and both rows put these on the
+       same top tracks.
    * - M7
      - vertical
-     - One track in four over the whole top, on the top's M7 grid
-       (x = 0.016 + 0.064 j um).
+     - One track in four over the whole block, at x = 0.208 + 0.256 k um
+       (1,644 tracks).
    * - M8, M9
      - horizontal, vertical
      - None. They carry the block's supply mesh.
 
-The phase of the reserved tracks, and whether the reserved M6 tracks are also
-kept free across the 12 um channels and the edge margins so that a net can
-cross a whole slice row on M6, are set in the top floorplan (planned). The LEF
-will leave the reserved tracks out of its obstructions.
+The top keeps the same M6 tracks free across the channels and the west and
+east margins of each row by routing obstructions, so a net can cross a whole
+slice row on M6. The spine between the rows has no reserved M6 tracks. The
+rule check counts 0 shapes on the slice's reserved M6 tracks and 0 on the
+top's reserved M7 tracks. It does not count the top's M6 shapes in the
+channels and margins, so those have not been checked on the routed top.
+
+Integration hazards
+-------------------
+
+The routing obstructions that keep the reserved tracks free during routing
+are deleted by the flow's final stage (the slice's final report reads
+"Deleted 729 routing obstructions", and the routed block holds none on M7).
+The routed shapes still leave the tracks empty. The slice's abstract is
+written from the routed database with every occupied layer covered, however,
+so its obstruction covers M6 over the whole slice and shows no free track. The
+block's abstract, written in the same way, would cover M6 and M7 whole as
+well. A chip router that reads such an abstract cannot use the reserved
+tracks at all.
+
+A chip net that crosses a slice must therefore be given the reserved tracks by
+the integrator's own blockage. The abstract's M6 obstruction over each slice,
+and its M7 obstruction over the block, are replaced by routing blockages that
+cover every track but the reserved ones listed above, each reserved track
+left open for its 0.032 um width. Chip nets over the block are then held to
+the reserved tracks, and the chip's routed database should show no chip shape
+over the block off them.
+
+The slices must stand on the column step of 2.304 um and the south row at the
+track phase given in Trentonite-L1D specification, section Sizes and margins.
+A slice column at x = 7.680 um put each M3 pin 0.012 um off the top's M3
+tracks, and the router found no access point for 6,512 pins.
 
 
 Power
 =====
 
-The block has one supply and one ground net (``VDD`` and ``VSS``, pin names
-planned), with pins on M9. Supply enters from bumps at a 50 um pitch for each
-rail, and the block's power sources are the strap areas under the bump pads,
-so the chip's bump map must place bumps of both rails at that pitch over the
-block (positions planned).
+The block has one supply and one ground net, ``VDD`` and ``VSS``, with pins
+on M9. Supply enters from bumps at a 50 um pitch for each rail, and the
+block's power sources are the strap areas under the bump pads, so the chip's
+bump map must place bumps of both rails at that pitch over the block
+(positions planned). Each slice has its supply pins on M6, as groups of three
+minimum-width wires on the three free tracks of each group of four, and the
+top's M7 straps are drawn on the free tracks in the same way, so no wide wire
+runs beside a reserved track.
 
 The static drop limit is 3% per rail inside the block, measured from its bumps,
 shared as 0.75% in each slice and 2.25% at the top. Any drop ahead of the bumps
 belongs to the chip. For IR analysis each of the 32 data macros counts 4 mW and
-each of the 32 tag macros 1 mW at 1 GHz, 160 mW in all. The power of the logic
-will be taken from the workload run's activity (planned).
+each of the 32 tag macros 1 mW at 1 GHz, 160 mW in all. Each slice measures a
+static drop of 0.599% against its 0.75% share, and draws 46.07 mW on the
+workload run at TT, 42.69 mW of it in the macros (an estimate on the
+typical-only macro views). The top's drop and the power of the top's logic
+have not been measured yet.
 
 
 Scan
@@ -166,26 +217,70 @@ ends of chain n.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 50 30
 
    * - Chains
      - Registers
+     - Flops a chain
    * - 4s to 4s+3
      - slice s, for s = 0 to 7
-   * - 32 to 39
-     - the top's registers, with the ``clk_fabric`` registers on chains
-       of their own
+     - 1,391, 1,391, 1,391, 1,388
+   * - 32 to 38
+     - the top's ``clk_core`` registers
+     - 2,040
+   * - 39
+     - the top's ``clk_fabric`` registers
+     - 48
 
 In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1, and the scan ports
-have a 2.0 ns budget outside the block. ``scan_en`` is also the test enable of
-each clock gate, so it must be held at 0 in ``func``. Which of chains 32 to 39
-take the ``clk_fabric`` registers, and the length of each chain, are fixed
-when the chains are stitched (planned). In the trial RTL each ``scan_out``
-bit is tied to 0.
+have a 2.0 ns budget outside the block. Chain 39 is timed on ``clk_fabric``
+and the other chains on ``clk_core``. ``scan_en`` is also the test enable of
+each clock gate, so it must be held at 0 in ``func``.
 
 
 Delivered views
 ===============
+
+The slice's views are delivered to the top's build, which places the slice
+eight times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 16 14
+
+   * - View
+     - Content
+     - Corners, modes
+     - Status
+   * - GDS
+     - Routed layout of the slice, merged into the top's GDS.
+     -
+     - delivered
+   * - LEF
+     - Abstract with outline, pins, supply pins and obstructions covering
+       M1 to M6 whole (section Integration hazards).
+     -
+     - delivered
+   * - Liberty
+     - Timing model of the slice at its ports.
+     - slow, typical, fast
+     - delivered
+   * - netlist
+     - Routed Verilog netlist with the four scan chains stitched.
+     -
+     - delivered
+   * - SPEF
+     - Parasitics extracted from the routed slice.
+     -
+     - delivered
+   * - SDC
+     - Clock, port budgets and exceptions of the slice.
+     - ``func``, ``shift``
+     - delivered
+
+The top's views are not yet delivered. The flow writes the routed top's GDS,
+netlist, SPEF and SDC, but the top has not been signed off, and its abstract
+LEF and Liberty model have not been written.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +293,7 @@ Delivered views
    * - GDS
      - Layout of the top with the eight slices merged in.
      -
-     - planned
+     - not delivered
    * - LEF
      - Outline, pins, supply pins and obstructions, with the reserved tracks
        left open.
@@ -211,29 +306,26 @@ Delivered views
    * - netlist
      - Routed Verilog netlist with the scan chains stitched.
      -
-     - planned
+     - not delivered
    * - SPEF
      - Parasitics extracted from the routed block.
      - SS, TT, FF
-     - planned
+     - not delivered
    * - SDC
      - Clocks, port budgets and exceptions, each exception with its reason.
      - ``func``, ``shift``
-     - planned
+     - not delivered
 
-The repository's build will produce these views from a clean checkout. The
-views of the slice are used inside the block only and are not delivered.
+The repository's build produces the slice's views from a clean checkout, and
+rebuilding the slice from synthesis gave the same netlist and DEF.
 
 
 Not yet delivered
 =================
 
-The following items are planned and not yet in place:
+The following items are not yet in place:
 
-* the views listed above, and the routed databases they come from,
-* the exact die outline, pin positions and pin layers,
-* the phase of the reserved M6 and M7 tracks,
-* the supply pin names and the bump positions,
-* the stitched scan chains, their lengths and the chains of ``clk_fabric``,
-* the power figures of the logic,
-* the sign-off result of the block, which has not been run.
+* the top's views and its sign-off run,
+* the top's abstract with the reserved tracks left open,
+* the top's static drop and the power of its logic,
+* the bump positions.
