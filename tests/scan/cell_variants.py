@@ -4,8 +4,8 @@ import glob
 import re
 import sys
 
-# The kit's simulation models cover the RVT cells only. Each LVT or SLVT cell that a netlist uses gets a
-# wrapper around its RVT twin, which has the same function and pins.
+# the kit's simulation models cover the rvt cells only, so each lvt or slvt cell that a netlist uses
+# gets a wrapper around its rvt twin, which has the same function and pins
 parser = argparse.ArgumentParser()
 parser.add_argument("--models", required=True, help="folder of the kit's cell models")
 parser.add_argument("--defined", nargs="*", default=[], help="model files whose modules need no wrapper")

@@ -1,5 +1,3 @@
-// The top's scan and reset checks stand this module in for the slice. Its chains have the lengths and
-// output polarity of the slice's own netlist, which the runner writes to slice_chains.svh.
 module l1d_slice
   import l1d_pkg::*;
 (
@@ -48,6 +46,7 @@ module l1d_slice
   input logic cfg_enable
 );
 
+  // the chains take the lengths and output polarity that the runner traced in the slice's own netlist
   `include "slice_chains.svh"
 
   for (genvar chain = 0; chain < SLICE_CHAINS; chain++) begin : scan_chain

@@ -1,10 +1,9 @@
-# scan shift, reset and flat timing checks, run from the project root
 .PHONY: scan-shift-l1d_slice scan-shift-l1d reset-x-l1d_slice reset-x-l1d flat-timing scan-faults
 
 scan-shift-l1d_slice:
 	checks/scan_shift.sh l1d_slice
 
-# the slice's own netlist sits under every slice instance; SLICE_MODEL=stub stands a shift register in for it
+# the slice's own netlist sits under every slice instance, and SLICE_MODEL=stub puts a shift register in its place
 scan-shift-l1d:
 	checks/scan_shift.sh l1d
 

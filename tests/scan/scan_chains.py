@@ -96,8 +96,8 @@ if not scan_flops and not partition:
     fail(f"no scan flops in {options.netlist}")
 
 
+# scan inputs and ports that a net reaches through buffers and inverters
 def next_stage(net):
-    """Follow buffers and inverters from a net to the scan inputs and ports that it reaches."""
     reached = []
     pending = [(net, 0)]
     seen = set()
