@@ -2,12 +2,16 @@ SHELL := /bin/bash
 SIGNOFF := signoff
 LEVELS := l1d_slice l1d
 
-.PHONY: all ci pictures model bench mutants early check-placed check-placed-fault check-floorplan check-floorplan-fault slice top signoff
+.PHONY: all ci pictures signoff signoff-layout own-checks model bench mutants early check-placed check-placed-fault check-floorplan check-floorplan-fault slice top signoff
 
 all: top
 
 # model checking of the ordering rules, outside CI
 include model/murphi/model.mk
+
+# the project's own checks of what the sign-off command does not measure
+include checks/checks.mk
+include tests/scan/scan.mk
 
 # bench of each level, coverage and mutants over the whole RTL
 bench: $(LEVELS:%=bench-%)
@@ -73,3 +77,22 @@ pictures:
 	convert build/pictures/l1d.png -resize 560x doc/images/l1d_placed.png
 
 ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorplan check-floorplan-fault
+
+# every level from a clean checkout to GDS and hand-off views, then the sign-off command on each level
+# and the project's own checks; the slice is run whole before the top, whose levels check reads it
+signoff-layout:
+	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice handoff
+	$(MAKE) -f tools/top.mk final
+
+own-checks:
+	status=0; \
+	for target in check-rules-l1d_slice check-rules-l1d check-shares check-clock check-faults \
+	  scan-shift-l1d_slice scan-shift-l1d reset-x-l1d_slice reset-x-l1d flat-timing scan-faults; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff: signoff-layout
+	$(SIGNOFF) run signoff/l1d_slice.toml --out build/signoff/l1d_slice.full
+	$(SIGNOFF) run signoff/l1d.toml --out build/signoff/l1d.full
+	$(MAKE) own-checks
