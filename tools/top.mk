@@ -19,8 +19,18 @@ GATESYN = gatesyn
 LAYPNR = $(shell command -v laypnr)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG*
 
+# the tree balances the top's registers against the slices' own insertion, which their Liberty gives.
+# the skew bound keeps the builder from spending skew on setup, and the sink slew aim at the slow
+# corner keeps the typical clock-pin slew under 60 ps. with the slices over most of the die the builder
+# would give every level double spacing, which the spine's M6 cannot hold beside its supply straps,
+# and the router then left trunk lengths on M4 and M5.
+CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_sink_slew 60 -apply_ndr none
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
+  CTS_ARGS='$(CTS_ARGS)' \
+  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/tools/top_pre_route.tcl \
   WORK_HOME=$(TOP_BUILD)/flow \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
@@ -30,7 +40,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan globalplace place placerepair
+.PHONY: synth floorplan globalplace place placerepair cts globalroute route finish final timing picture
 
 synth: $(TOP_NETLIST)
 
@@ -58,9 +68,48 @@ globalplace: floorplan
 place: floorplan
 	$(FLOW) place
 
-# timing repair on the placed design, ahead of the clock tree
+# timing repair on the placed design, ahead of the clock tree, which starts from the repaired placement
 placerepair: place
 	$(FLOW) $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	test $(TOP_RESULTS)/3_place.odb -nt $(TOP_RESULTS)/3_6_place_repair_timing.odb || \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+
+cts: placerepair
+	$(FLOW) cts
+
+globalroute: cts
+	$(FLOW) grt
+
+route: cts
+	$(FLOW) route
+
+finish: route
+	$(FLOW) finish
+
+# routed database, DEF, GDS, netlist and parasitics for sign-off
+TOP_FINAL = $(TOP_BUILD)/final
+final: finish
+	mkdir -p $(TOP_FINAL)
+	for kind in odb def gds v spef sdc; do \
+	  cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/l1d.$$kind || exit 1; \
+	done
+
+# slack by scene, clock arrival and slew, and cell flavors of a stage, at the slow, typical and fast
+# corners, with the shift mode at the fast corner
+STAGE ?= 6_final
+TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/l1d_slice_typical.lib
+timing:
+	mkdir -p $(TOP_BUILD)/reports
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_stage_timing.tcl RUN_LOG_NAME_STEM=$(STAGE)_stage_timing \
+	  TIMING_STAGE=$(STAGE) TIMING_STAGE_SDC=$(STAGE).sdc TIMING_REPORT=$(TOP_BUILD)/reports/$(STAGE)_timing.txt \
+	  CORNERS='slow typical fast' TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' > /dev/null
+
+# openroad draws the routed layout, since laypnr draws none
+picture:
+	mkdir -p $(TOP_BUILD)/reports
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_FINAL)/l1d.def IMAGE=$(TOP_BUILD)/reports/l1d_routed.png \
+	  SLICE_LEF=$(SLICE_VIEWS)/l1d_slice.lef openroad -exit -no_init $(PROJECT_ROOT)/flow/scripts/top_picture.tcl \
+	  > $(TOP_BUILD)/reports/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/reports/picture.log; exit 1)
 
 # one step again from the saved database of the step before, for example redo-3_3_place_gp
 redo-%:
