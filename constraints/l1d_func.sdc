@@ -12,8 +12,8 @@ set_case_analysis 0 [get_ports scan_en]
 # the tester holds scan_in at 0 outside shift, where scan_en also deselects every scan input
 set_case_analysis 0 [get_ports scan_in*]
 # scan_out follows the last register of each chain, which only the tester reads, in shift. it gets no
-# budget in this mode, only a bound of one period
-set_max_delay 1000 -to [get_ports scan_out*]
+# budget in this mode, only a bound of one period from the register, whose clock arrives late in a slice
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -27,19 +27,41 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_32x46 */fake
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_32x46 */fakeram_256x128}]
 
 # tester ports
-set tester_inputs [all_inputs -no_clocks]
-set tester_outputs [all_outputs]
+# each port is timed against the clock of the registers behind it, since the functional inputs of one
+# domain reach the other only through its synchronizers. chain 39 holds the clk_fabric registers, and
+# both resets reach synchronizers in both domains.
+set core_inputs [get_ports -filter "direction == input" {lsu_* l2_* scan_en}]
+set fabric_inputs [get_ports -filter "direction == input" {ahb_*}]
+set reset_inputs [get_ports {rst_core_n rst_fabric_n}]
+set core_outputs [get_ports -filter "direction == output" {lsu_* wb_* l2_*}]
+set fabric_outputs [get_ports -filter "direction == output" {ahb_*}]
+set fabric_scan_in [get_ports {scan_in[39]}]
+set fabric_scan_out [get_ports {scan_out[39]}]
 
 # clk_core
 set core [at_mean_arrival clk_core]
-set_input_delay {*}$core -max 2000 $tester_inputs
-set_input_delay {*}$core -min 0 $tester_inputs
-set_output_delay {*}$core -max 2000 $tester_outputs
-set_output_delay {*}$core -min 0 $tester_outputs
+foreach ports [list $core_inputs $reset_inputs] {
+  set_input_delay {*}$core -max 2000 $ports
+  set_input_delay {*}$core -min 0 $ports
+}
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+for {set chain 0} {$chain < 39} {incr chain} {
+  set_input_delay {*}$core -max 2000 [get_ports scan_in[$chain]]
+  set_input_delay {*}$core -min 0 [get_ports scan_in[$chain]]
+  set_output_delay {*}$core -max 2000 [get_ports scan_out[$chain]]
+  set_output_delay {*}$core -min 0 [get_ports scan_out[$chain]]
+}
 
 # clk_fabric
 set fabric [at_mean_arrival clk_fabric]
-set_input_delay {*}$fabric -max 2000 -add_delay $tester_inputs
-set_input_delay {*}$fabric -min 0 -add_delay $tester_inputs
-set_output_delay {*}$fabric -max 2000 -add_delay $tester_outputs
-set_output_delay {*}$fabric -min 0 -add_delay $tester_outputs
+foreach ports [list $fabric_inputs $fabric_scan_in] {
+  set_input_delay {*}$fabric -max 2000 $ports
+  set_input_delay {*}$fabric -min 0 $ports
+}
+set_input_delay {*}$fabric -max 2000 -add_delay $reset_inputs
+set_input_delay {*}$fabric -min 0 -add_delay $reset_inputs
+foreach ports [list $fabric_outputs $fabric_scan_out] {
+  set_output_delay {*}$fabric -max 2000 $ports
+  set_output_delay {*}$fabric -min 0 $ports
+}

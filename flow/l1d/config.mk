@@ -15,14 +15,23 @@ export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export L1D_SLICE_VIEWS ?= $(L1D_ROOT)/build/l1d_slice/abstract
 export L1D_SLICE_LIB ?= $(L1D_SLICE_VIEWS)/l1d_slice_slow.lib
+export L1D_SLICE_FAST_LIB ?= $(L1D_SLICE_VIEWS)/l1d_slice_fast.lib
 export ADDITIONAL_LEFS = $(L1D_SLICE_VIEWS)/l1d_slice.lef
 export ADDITIONAL_LIBS = $(L1D_SLICE_LIB) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# corners
+# setup is repaired at the slow corner and hold at both, each with the slice's own view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(L1D_SLICE_FAST_LIB) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
 # floorplan
 # two rows of four 93.312 x 186.624 um slices about a spine of 100 um, with 10.368 um channels,
-# margins of 7.7 to 8.8 um west and east and about 5 um north and south. the die and spine are derived
+# margins of 6.9 um west, 9.6 um east and about 5 um north and south. the die and spine are derived
 # in Trentonite-L1D specification, section Sizes and margins.
 export DIE_AREA = 0 0 420.864 483.3
 export CORE_AREA = 0 0 420.864 483.3
@@ -64,3 +73,25 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
+
+# clock tree
+# the constraints are read again once the tree is built, since the port budgets count from the mean
+# clock arrival, and the repair that the stage skipped runs after them in both modes
+export PRE_CTS_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(L1D_SCRIPTS)/top_post_cts.tcl
+export L1D_FUNC_SDC = $(L1D_ROOT)/constraints/l1d_func.sdc
+export L1D_SHIFT_SDC = $(L1D_ROOT)/constraints/l1d_shift.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# global and detailed routing
+# the repairs keep 10% from the slew and capacitance limits for what extraction adds to long wires
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export PRE_GLOBAL_ROUTE_TCL = $(L1D_SCRIPTS)/top_pre_route.tcl
+
+# finish
+# the supply drop is judged at sign-off from the bumps, so the flow's own analysis is left out
+export ADDITIONAL_GDS = $(L1D_ROOT)/build/l1d_slice/final/l1d_slice.gds
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

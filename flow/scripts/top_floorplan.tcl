@@ -49,12 +49,13 @@ incr south_track $shift
 set y_south [expr {$south_track * $m6_pitch + 2 * $m6_origin - $slice_height}]
 
 # columns
-# the column pitch is a multiple of four m7 pitches and of the m5 pitch, so every slice has the same
-# m5 pin tracks and the same reserved m7 tracks above it
+# the slices start on a multiple of four m7 pitches and of the m3 and m5 pitches, so every slice pin
+# lies on a track of the top and every slice has the same reserved m7 tracks above it
+set m3_pitch [[$tech findLayer M3] getPitchX]
 set m5_pitch [[$tech findLayer M5] getPitchX]
 set m7_group [expr {4 * [[$tech findLayer M7] getPitchX]}]
 set step $m7_group
-while {$step % $m5_pitch != 0} {
+while {$step % $m5_pitch != 0 || $step % $m3_pitch != 0} {
   incr step $m7_group
 }
 set channel [expr {round($::env(L1D_CHANNEL_WIDTH) * $dbu)}]

@@ -65,11 +65,12 @@ proc slice_pin_wires {block net_name layer} {
   return $wires
 }
 
-# cuts go only on the outer wire of each group, on both layers, so no two lie on neighbouring tracks
+# cuts go only on the outer wire of each group, on both layers, so no two lie on neighbouring tracks.
+# the wires are taken slice by slice, since slices of one row have wires at the same heights.
 proc outer_wires {wires pitch} {
   set outer {}
   set run {}
-  foreach wire [lsort -integer -index 1 [lsort -integer -index 0 $wires]] {
+  foreach wire [lsort -integer -index 0 [lsort -integer -index 1 $wires]] {
     set last [lindex $run end]
     if {[llength $run] && ([lindex $wire 1] - [lindex $last 1] != $pitch || [lindex $wire 0] != [lindex $last 0])} {
       lappend outer [lindex $run 0]
@@ -91,7 +92,9 @@ proc outer_wires {wires pitch} {
 
 set m6_pitch [[$tech findLayer M6] getPitchY]
 set cut_step [expr {round(0.1 * $dbu)}]
-foreach {name shift} {VDD 0 VSS 10} {
+# the first VDD group stands one repeat in from the west edge, where the cuts of a group on the
+# first track would reach outside the die
+foreach {name shift} {VDD 20 VSS 10} {
   set net [$block findNet $name]
   set spine_straps [supply_shapes $block $net $m6]
   set pin_wires [outer_wires [slice_pin_wires $block $name $m6] $m6_pitch]

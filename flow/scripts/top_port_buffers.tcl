@@ -56,7 +56,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set inst [[lindex $iterms 0] getInst]
-  if {[llength $iterms] == 1 && ![[$inst getMaster] isBlock]} {
+  if {[llength $iterms] == 1 && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
     if {[$inst isFixed]} {
       continue
     }

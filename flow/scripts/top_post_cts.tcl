@@ -1,0 +1,7 @@
+source [file join [file dirname [info script]] top_shift_mode.tcl]
+estimate_parasitics -placement
+
+repair_timing_helper
+source [file join [file dirname [info script]] cell_padding.tcl]
+detailed_placement
+check_placement -verbose
