@@ -63,6 +63,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(L1D_SCRIPTS)/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 32
 export SCAN_CHAINS = 8
 export SCAN_OWN_CHAIN_CLOCK = clk_fabric
+# registers that reset sets, one of which ends each chain, so that scan_out is known after reset
+export SCAN_CHAIN_ENDS = *u_lsu_port.count* *u_lsu_port.lsu_ready* *u_lsu_port.read_pointer* \
+  *u_lsu_port.write_pointer* slice_reset_n* u_ahb_regs.ahb_hresp* u_epoch_mgr.* *credit_count* \
+  *gen_buffer*.count* *credits_to_give* *write_select* *read_select* *priority_mask* *mreq_credit* \
+  *rsp_credit* *wb_valid* u_req_xbar.select_valid* u_req_xbar.init_done* u_l2_arb.l2_req_valid*
 export PRE_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/top_port_buffers.tcl
 export PRE_RESIZE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
@@ -89,6 +94,7 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(L1D_SCRIPTS)/top_pre_route.tcl
+export CLOCK_TRUNK_BLOCKS = l1d_slice
 
 # finish
 # the supply drop is judged at sign-off from the bumps, so the flow's own analysis is left out

@@ -52,6 +52,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_HOOKS)/cell_padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_HOOKS)/scan_stitch.tcl
+# registers that reset sets, one of which ends each chain, so that scan_out is known after reset
+export SCAN_CHAIN_ENDS = u_miss.entry_valid* u_miss.slot_valid* u_miss.miss_free* u_in.count* \
+  u_in.write_ptr* u_in.credits_owed* u_fill.state* u_fill.count* u_fill.credits_owed* \
+  u_store.order_count* u_store.reserved* u_store.store_write_ptr* u_tag.rsp_credits* u_tag.tag_valid* \
+  u_sweep.* u_arb.clear_set* u_replace.tree* epoch*
 export PRE_GLOBAL_PLACE_TCL = $(SLICE_HOOKS)/cell_padding.tcl
 export PRE_RESIZE_TCL = $(SLICE_HOOKS)/cell_padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_HOOKS)/cell_padding.tcl

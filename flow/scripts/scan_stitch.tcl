@@ -48,24 +48,110 @@ set flops [lsort -integer -index 0 $flops]
 set shared_chains [expr {$own_clock ne "" ? $chains - 1 : $chains}]
 set per_chain [expr {int(ceil([llength $flops] / double($shared_chains)))}]
 
+# each chain takes one strip, west to east; the flops of the separate clock form the last one
+set strips {}
+for {set position 0} {$position < $chains} {incr position} {
+  if {$position < $shared_chains} {
+    lappend strips [lrange $flops [expr {$position * $per_chain}] [expr {($position + 1) * $per_chain - 1}]]
+  } else {
+    lappend strips [lsort -integer -index 0 $own_flops]
+  }
+}
+
+# a chain ends on a register that reset sets (SCAN_CHAIN_ENDS: patterns of such register names, as the
+# RTL resets them), so that scan_out is known after reset in functional mode. a strip without one takes
+# the nearest from a strip that has more than one; the separate clock's strip takes none from the others.
+set end_patterns [expr {[info exists ::env(SCAN_CHAIN_ENDS)] ? $::env(SCAN_CHAIN_ENDS) : {}}]
+proc scan_reset_register {entry patterns} {
+  set name [[lindex $entry 2] getName]
+  if {[string match *stage1* $name]} {
+    return 0
+  }
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc scan_reset_count {strip patterns} {
+  set count 0
+  foreach entry $strip {
+    incr count [scan_reset_register $entry $patterns]
+  }
+  return $count
+}
+if {[llength $end_patterns]} {
+  for {set position 0} {$position < $chains} {incr position} {
+    set strip [lindex $strips $position]
+    if {[scan_reset_count $strip $end_patterns] > 0} continue
+    if {$position >= $shared_chains} {
+      error "scan chain [expr {$first_chain + $position}] of the separate clock holds no register that reset sets"
+    }
+    # the strip's south-east corner, where its chain ends
+    set end_x [tcl::mathfunc::max {*}[lmap entry $strip { lindex $entry 0 }]]
+    set end_y [tcl::mathfunc::min {*}[lmap entry $strip { lindex $entry 1 }]]
+    set best {}
+    for {set other 0} {$other < $shared_chains} {incr other} {
+      set other_strip [lindex $strips $other]
+      if {[scan_reset_count $other_strip $end_patterns] < 2} continue
+      set index 0
+      foreach entry $other_strip {
+        if {[scan_reset_register $entry $end_patterns]} {
+          set distance [expr {abs([lindex $entry 0] - $end_x) + abs([lindex $entry 1] - $end_y)}]
+          if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $other $index]
+          }
+        }
+        incr index
+      }
+    }
+    if {![llength $best]} {
+      error "scan chain [expr {$first_chain + $position}] holds no register that reset sets, and no other strip can give one"
+    }
+    lassign $best distance other index
+    set other_strip [lindex $strips $other]
+    set entry [lindex $other_strip $index]
+    lset strips $other [lreplace $other_strip $index $index]
+    lset strips $position [concat $strip [list $entry]]
+    puts "scan chain [expr {$first_chain + $position}] takes [[lindex $entry 2] getName] from chain [expr {$first_chain + $other}], [expr {$distance / 1000.0}] um from its end"
+  }
+}
+
 for {set position 0} {$position < $chains} {incr position} {
   set chain [expr {$first_chain + $position}]
 
-  # each chain takes one strip, west to east. it runs north through the strip's west half and back
-  # south through its east half, so that both ends lie near the south edge.
-  if {$position < $shared_chains} {
-    set strip [lrange $flops [expr {$position * $per_chain}] [expr {($position + 1) * $per_chain - 1}]]
-  } else {
-    set strip [lsort -integer -index 0 $own_flops]
-  }
+  # the chain runs north through the strip's west half and back south through its east half, so that
+  # both ends lie near the south edge.
+  set strip [lindex $strips $position]
   if {![llength $strip]} {
     error "scan chain $chain has no flops"
   }
   set half [expr {[llength $strip] / 2}]
-  set order [concat \
+  set entries [concat \
     [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
-  set order [lmap entry $order { lindex $entry 2 }]
+
+  if {[llength $end_patterns]} {
+    # the register that reset sets nearest to the chain's end moves to the end
+    lassign [lindex $entries end] last_x last_y
+    set best {}
+    set index 0
+    foreach entry $entries {
+      if {[scan_reset_register $entry $end_patterns]} {
+        set distance [expr {abs([lindex $entry 0] - $last_x) + abs([lindex $entry 1] - $last_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $index]
+        }
+      }
+      incr index
+    }
+    set index [lindex $best 1]
+    set end [lindex $entries $index]
+    set entries [lreplace $entries $index $index]
+    lappend entries $end
+  }
+  set order [lmap entry $entries { lindex $entry 2 }]
 
   # a chain must not end on the first stage of a synchronizer, which the crossing checks refuse.
   set last [expr {[llength $order] - 1}]
