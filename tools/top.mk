@@ -30,7 +30,6 @@ CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
   CTS_ARGS='$(CTS_ARGS)' \
-  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/tools/top_pre_route.tcl \
   WORK_HOME=$(TOP_BUILD)/flow \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
