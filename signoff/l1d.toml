@@ -2,10 +2,15 @@ include = "signoff/l1d.limits.toml"
 design = "designs/l1d.json"
 patience = 4
 
+# the layout and the slice views that it was built on; -D top=DIR -D slice=DIR judge another build
+[vars]
+top = "build/l1d"
+slice = "build/l1d_slice"
+
 [files]
-synth = "build/l1d/synth/l1d.v"
-def = "build/l1d/final/l1d.def"
-gds = "build/l1d/final/l1d.gds"
+synth = "$top/synth/l1d.v"
+def = "$top/final/l1d.def"
+gds = "$top/final/l1d.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +22,9 @@ sdc = ["constraints/l1d_shift.sdc"]
 
 [[macro]]
 name = "l1d_slice"
-lef = "build/l1d_slice/abstract/l1d_slice.lef"
-gds = "build/l1d_slice/final/l1d_slice.gds"
-lib = { slow = "build/l1d_slice/abstract/l1d_slice_slow.lib", typical = "build/l1d_slice/abstract/l1d_slice_typical.lib", fast = "build/l1d_slice/abstract/l1d_slice_fast.lib" }
+lef = "$slice/abstract/l1d_slice.lef"
+gds = "$slice/final/l1d_slice.gds"
+lib = { slow = "$slice/abstract/l1d_slice_slow.lib", typical = "$slice/abstract/l1d_slice_typical.lib", fast = "$slice/abstract/l1d_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_32x46"

@@ -62,7 +62,18 @@ proc slice_pin_wires {block net_name layer} {
       }
     }
   }
-  return $wires
+  # the abstract gives each supply wire as abutting segments, which are one wire here
+  set merged {}
+  foreach wire [lsort -integer -index 1 [lsort -integer -index 3 [lsort -integer -index 0 $wires]]] {
+    set last [lindex $merged end]
+    if {[llength $merged] && [lindex $wire 1] == [lindex $last 1] && [lindex $wire 3] == [lindex $last 3] &&
+        [lindex $wire 0] <= [lindex $last 2]} {
+      lset merged end 2 [expr {max([lindex $last 2], [lindex $wire 2])}]
+    } else {
+      lappend merged $wire
+    }
+  }
+  return $merged
 }
 
 # cuts go only on the outer wire of each group, on both layers, so no two lie on neighbouring tracks.
