@@ -11,6 +11,7 @@ export NUM_CORES ?= 4
 # the slices come as their placed abstract and slow-corner Liberty
 export VERILOG_FILES = $(L1D_ROOT)/rtl/l1d_pkg.sv $(filter-out %/l1d_pkg.sv,$(sort $(wildcard $(L1D_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(L1D_ROOT)/constraints/l1d_func.sdc
+export LAYER_PARASITICS_FILE = $(L1D_SCRIPTS)/top_parasitics.tcl
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export L1D_SLICE_VIEWS ?= $(L1D_ROOT)/build/l1d_slice/abstract
@@ -95,6 +96,14 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(L1D_SCRIPTS)/top_pre_route.tcl
 export CLOCK_TRUNK_BLOCKS = l1d_slice
+
+# ECO on the routed wires, ahead of the fillers: drivers upsized where a pin's slew at the slow corner
+# is over 0.27 ns (the 0.32 ns limit less the 15% by which sign-off's extraction read spine nets
+# slower than the flow's), and a buffer ahead of each endpoint whose hold slack is under 12 ps
+export PRE_FILLCELL_TCL = $(L1D_SCRIPTS)/top_eco.tcl
+export ECO_SLEW_PS = 270
+export ECO_HOLD_PS = 12
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # finish
 # the supply drop is judged at sign-off from the bumps, so the flow's own analysis is left out

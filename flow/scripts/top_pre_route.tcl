@@ -9,5 +9,83 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# over the slice rows M7 carries only the nets that cross them and the supply straps. half its tracks
+# are offered there, so that global routing spreads the crossing nets and fewer of them run beside
+# another for the whole row.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $::env(CLOCK_TRUNK_BLOCKS)} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer M7 -adjustment 0.5
+  }
+}
+
 source [file join [file dirname [info script]] clock_trunk_layers.tcl]
 
+
+# wires across a slice row
+# a net between an edge row and the spine crosses a slice row of 186.6 um on M7, where no row holds a
+# repeater, and its slew at the far end comes near the 0.32 ns limit at the slow corner. M7 takes no
+# width between 0.032 um and 0.16 um, and a 0.16 um wire does not fit beside a reserved track, so the
+# wire is kept as short as the rows allow: each buffer in the spine on such a net moves to the spine's
+# row next to the slice row that the net crosses. a driver that repair had left 14 um into the spine
+# gave 0.331 ns.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(CLOCK_TRUNK_BLOCKS)} {
+    set box [$inst getBBox]
+    lappend slice_rows [list [$box yMin] [$box yMax]]
+  }
+}
+set slice_rows [lsort -integer -index 0 -unique $slice_rows]
+if {[llength $slice_rows] != 2} {
+  error "expected two slice rows, found [llength $slice_rows]"
+}
+set spine_low [lindex $slice_rows 0 1]
+set spine_high [lindex $slice_rows 1 0]
+set near [expr {round(2.0 * $dbu)}]
+set moved 0
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lappend ys [lindex [[$iterm getInst] getLocation] 1]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend ys [[$bterm getBBox] yMin]
+  }
+  if {[llength $ys] < 2} continue
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set edge ""
+  if {$low < $spine_high && $high > [lindex $slice_rows 1 1]} {
+    set edge north
+  } elseif {$high > $spine_low && $low < [lindex $slice_rows 0 0]} {
+    set edge south
+  }
+  if {$edge eq ""} continue
+  incr crossing
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    if {$y <= $spine_low || $y >= $spine_high} continue
+    if {$edge eq "north" && $spine_high - ($y + [[$inst getMaster] getHeight]) > $near} {
+      $inst setLocation $x [expr {$spine_high - round(1.5 * $dbu)}]
+      incr moved
+    } elseif {$edge eq "south" && $y - $spine_low > $near} {
+      $inst setLocation $x [expr {$spine_low + round(1.2 * $dbu)}]
+      incr moved
+    }
+  }
+}
+if {!$crossing} {
+  error "no net crosses a slice row"
+}
+detailed_placement
+check_placement
+puts "l1d: $crossing nets cross a slice row; $moved of their buffers in the spine moved to the row beside it"

@@ -1,0 +1,147 @@
+# ECO on the routed top, ahead of the fillers
+# the flow repairs slew and hold on estimated wires, and sign-off's extraction read a few nets slower:
+# weak gates on crowded spine nets over the 0.32 ns slew limit, and a scan path under its hold margin.
+# this stage extracts the routed wires, upsizes the driver of each pin whose slew at the slow corner
+# is over ECO_SLEW_PS, puts a buffer ahead of each endpoint whose hold slack at either corner is under
+# ECO_HOLD_PS, and routes the touched nets again. times are in the libraries' unit, the picosecond.
+set eco_slew $::env(ECO_SLEW_PS)
+set eco_hold $::env(ECO_HOLD_PS)
+set block [ord::get_db_block]
+set ::dont_use_patterns $::env(DONT_USE_CELLS)
+
+proc eco_parasitics {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+}
+
+proc eco_usable {name} {
+  foreach pattern $::dont_use_patterns {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the next larger usable cell of the same function and flavor, with the same pins
+proc eco_larger {master} {
+  if {![regexp {^([A-Za-z0-9]+?)(x[0-9p]+f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> function drive flavor]} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${function}x\[0-9p\]+f?${flavor}\$" $name] || ![eco_usable $name]} continue
+      if {[lsort [lmap mterm [$other getMTerms] { $mterm getName }]] ne $pins} continue
+      set area [expr {[$other getWidth] * [$other getHeight]}]
+      if {$area <= [$master getWidth] * [$master getHeight]} continue
+      if {$best eq "" || $area < [lindex $best 0]} {
+        set best [list $area $other]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+set_propagated_clock [all_clocks]
+eco_parasitics
+
+global_route -start_incremental
+set touched {}
+
+# slew: every pin over the ECO limit at the slow corner, by its net's driver
+proc eco_slew_pins {limit} {
+  set_max_transition $limit [current_design]
+  set report $::env(REPORTS_DIR)/5_3_eco_slew.rpt
+  report_check_types -max_slew -violators -scenes slow -no_line_splits > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+set resized 0
+set drivers [dict create]
+foreach name [eco_slew_pins $eco_slew] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $name in the database"
+  }
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict set drivers [[$driver getInst] getName] [$net getName]
+    }
+  }
+}
+dict for {name net} $drivers {
+  set inst [$block findInst $name]
+  set larger [eco_larger [$inst getMaster]]
+  if {$larger eq ""} {
+    puts "eco: no larger cell for $name ([[$inst getMaster] getName]) on $net"
+    continue
+  }
+  puts "eco: $name [[$inst getMaster] getName] to [$larger getName], for the slew on $net"
+  $inst swapMaster $larger
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  incr resized
+}
+
+# hold: a buffer ahead of each endpoint under the ECO margin at either corner
+set buffered 0
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes [list $corner] -group_path_count 100 -slack_max $eco_hold] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[dict exists $drivers buffered_$endpoint]} continue
+    set slack [get_property $path slack]
+    set iterm [$block findITerm $endpoint]
+    if {$iterm eq "NULL"} {
+      puts "eco: hold at $endpoint, [format %.1f $slack] ps at $corner, is at a port and is left"
+      continue
+    }
+    dict set drivers buffered_$endpoint 1
+    set net [$iterm getNet]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list [get_pins $endpoint]] \
+      -buffer_name eco_hold_$buffered -net_name eco_hold_net_$buffered
+    puts "eco: $::env(ECO_HOLD_CELL) ahead of $endpoint, hold slack [format %.1f $slack] ps at $corner"
+    lappend touched $net [$iterm getNet]
+    incr buffered
+  }
+}
+
+if {$resized || $buffered} {
+  detailed_placement
+  check_placement
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  global_connect
+  if {![design_is_routed]} {
+    error "the ECO left nets unrouted"
+  }
+  eco_parasitics
+} else {
+  global_route -end_incremental
+}
+
+# what is left
+set left [llength [eco_slew_pins $eco_slew]]
+puts "eco: $resized drivers upsized, $buffered hold buffers; $left pins still over $eco_slew ps at the slow corner"
+report_worst_slack -max
+report_worst_slack -min
