@@ -122,8 +122,26 @@ foreach corner {slow fast} {
 }
 
 if {$resized || $buffered} {
+  # legalize with the padding that every placement of this flow keeps, and route again the nets of
+  # every cell that moved
+  source [file join [file dirname [info script]] cell_padding.tcl]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
   detailed_placement
   check_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  puts "eco: $moved cells placed or moved by legalization"
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
