@@ -2,7 +2,9 @@ SHELL := /bin/bash
 SIGNOFF := signoff
 LEVELS := l1d_slice l1d
 
-.PHONY: all ci pictures signoff signoff-layout own-checks model bench mutants early check-placed check-placed-fault check-floorplan check-floorplan-fault slice top signoff
+PYTHON_EXE ?= python3
+
+.PHONY: congestion-map all ci pictures signoff signoff-layout own-checks model bench mutants early check-placed check-placed-fault check-floorplan check-floorplan-fault slice top signoff
 
 all: top
 
@@ -75,6 +77,13 @@ pictures:
 	  openroad -exit -no_init flow/scripts/layout_picture.tcl > build/pictures/l1d.log 2>&1
 	convert build/pictures/l1d_slice.png -resize 240x doc/images/l1d_slice_placed.png
 	convert build/pictures/l1d.png -resize 560x doc/images/l1d_placed.png
+
+# the global router's overflow over the top's floorplan, from the routed top's global-route report
+congestion-map:
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/scripts/congestion_map.py build/l1d/final/l1d.def build/l1d_slice/abstract/l1d_slice.lef \
+	  build/l1d/flow/reports/asap7/l1d/base/congestion.rpt build/pictures/l1d_congestion.png
+	convert build/pictures/l1d_congestion.png -resize 560x doc/images/l1d_congestion.png
 
 ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorplan check-floorplan-fault
 
