@@ -101,7 +101,10 @@ Plan review
        6 entries in the slice input buffer and at first 4 in the response
        crossbar (raised to 6 by S2).
      - bench run ``workload``, ``FIGURE hit_bytes_per_cycle`` 64.00,
-       ``tests/cases/review_streaming_hits.txt``
+       ``tests/cases/review_streaming_hits.txt``; the same run passes on
+       the routed netlists of both levels in the sign-off command's
+       ``gatesim`` (``final/test=workload``), and it fails below 64 B a
+       cycle
    * - R8
      - The busiest spine cut carries about 2,435 wires, and a 60 um spine
        offers only 2,187 tracks of M4 and M6 at full use.
@@ -110,7 +113,13 @@ Plan review
        100 um, and the die grows to about 434 x 494 um (99.808 um and
        420.864 x 483.3 um as built).
      - top placement run: global route overflow 27 tracks, 0.0% of the die
-       above 100%, 73% of the M4 and M6 tracks used at the busiest cut
+       above 100%, 73% of the M4 and M6 tracks used at the busiest cut;
+       routed top (``runs/top_routing.rst``): 795 tracks over the adjusted
+       capacity on 684 gcells: 637 vertical ones, on M7 over the slice rows
+       where half the tracks are offered, and 43 horizontal ones in the
+       spine, 28 of them in one column at x = 129 um, 1 or 2 tracks each, all
+       with free tracks, and detailed routing clean; map in
+       ``doc/images/l1d_congestion.png``
    * - R9
      - A producer stores data to slice 0 and a flag to slice 1. The flag
        reaches the L2 first and a consumer reads stale data, and the LSU has
@@ -131,7 +140,9 @@ Plan review
        are denser over the macro bands, and the strap area under each bump's
        pad is a source.
      - slice sign-off run, static drop 0.599% (0.596% on VDD) after the
-       tag macros got their own strap grid, the top's drop planned
+       tag macros got their own strap grid; top sign-off run, 0.54% on VDD
+       and 0.86% on VSS from the bump points, with the slices' supply pins
+       given as segments at their own vias (``runs/top_routing.rst``)
    * - R11
      - A strap wider than the minimum beside a reserved track reaches into
        the space that the track needs, so the reserved-track count is not
@@ -140,8 +151,9 @@ Plan review
      - Straps are groups of minimum-width wires on the three free tracks of
        each group of four.
      - rule check ``checks/rule_check.tcl`` on the routed databases, 0 shapes
-       on the slice's reserved M6 tracks and 0 on the top's reserved M7
-       tracks
+       on the slice's 729 reserved M6 tracks and 0 on the top's 1,644
+       reserved M7 tracks, with the supply straps as groups of three
+       minimum-width wires (243 VDD and 246 VSS M7 wires at the top)
    * - R12
      - A 192 um slice mirrored about x at a grid origin puts its M6 tracks
        0.032 um off the top's grid, so no chip net can use the reserved

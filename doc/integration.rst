@@ -168,7 +168,8 @@ are deleted by the flow's final stage (the slice's final report reads
 "Deleted 729 routing obstructions", and the routed block holds none on M7).
 The routed shapes still leave the tracks empty. The slice's abstract is
 written from the routed database with every occupied layer covered, however,
-so its obstruction covers M6 over the whole slice and shows no free track. The
+so its obstruction covers M6 over the slice, from 1 um above its pin edge, and
+shows no free track. The
 block's abstract, written in the same way, would cover M6 and M7 whole as
 well. A chip router that reads such an abstract cannot use the reserved
 tracks at all.
@@ -205,8 +206,17 @@ belongs to the chip. For IR analysis each of the 32 data macros counts 4 mW and
 each of the 32 tag macros 1 mW at 1 GHz, 160 mW in all. Each slice measures a
 static drop of 0.599% against its 0.75% share, and draws 46.07 mW on the
 workload run at TT, 42.69 mW of it in the macros (an estimate on the
-typical-only macro views). The top's drop and the power of the top's logic
-have not been measured yet.
+typical-only macro views). The drop analysis counts the macros with these
+Liberty figures, above the 20 mW a slice given here. The top adds 0.543% on
+VDD and 0.863% on VSS from the bump points, 1.139% and 1.462% for both levels
+together, and the whole block draws 381.5 mW on the workload run at TT.
+
+The slice's abstract gives each M6 supply pin wire as abutting segments, one
+for each via to the slice's own M5 straps, with the via at the segment's
+middle. A drop analysis that feeds a pin shape's current at its centre then
+sees the current where the slice draws it. A whole wire as one shape put each
+slice's 46 mW into the middle of its minimum-width wires and read 3.86% at the
+top.
 
 
 Scan
@@ -224,17 +234,18 @@ ends of chain n.
      - Flops a chain
    * - 4s to 4s+3
      - slice s, for s = 0 to 7
-     - 1,391, 1,391, 1,391, 1,388
+     - 1,392, 1,390, 1,390, 1,389
    * - 32 to 38
      - the top's ``clk_core`` registers
-     - 2,040
+     - 2,041, 2,039, then 2,040 each
    * - 39
      - the top's ``clk_fabric`` registers
      - 48
 
 In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1, and the scan ports
 have a 2.0 ns budget outside the block. Chain 39 is timed on ``clk_fabric``
-and the other chains on ``clk_core``. ``scan_en`` is also the test enable of
+and the other chains on ``clk_core``. Every chain ends on a register that
+reset sets, so ``scan_out`` is known after reset in ``func``. ``scan_en`` is also the test enable of
 each clock gate, so it must be held at 0 in ``func``.
 
 
@@ -258,7 +269,9 @@ eight times.
      - delivered
    * - LEF
      - Abstract with outline, pins, supply pins and obstructions covering
-       M1 to M6 whole (section Integration hazards).
+       M1 to M6 whole (section Integration hazards), but for a 1 um band at
+       the pin edge, where M3 to M5 give the drawn shapes: each pin's own
+       wires as part of the pin, the others as obstruction.
      -
      - delivered
    * - Liberty
@@ -278,9 +291,8 @@ eight times.
      - ``func``, ``shift``
      - delivered
 
-The top's views are not yet delivered. The flow writes the routed top's GDS,
-netlist, SPEF and SDC, but the top has not been signed off, and its abstract
-LEF and Liberty model have not been written.
+The top's GDS, netlist, SPEF and SDC are written by the flow and signed off.
+Its abstract LEF and Liberty model have not been written.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +305,7 @@ LEF and Liberty model have not been written.
    * - GDS
      - Layout of the top with the eight slices merged in.
      -
-     - not delivered
+     - delivered
    * - LEF
      - Outline, pins, supply pins and obstructions, with the reserved tracks
        left open.
@@ -306,18 +318,20 @@ LEF and Liberty model have not been written.
    * - netlist
      - Routed Verilog netlist with the scan chains stitched.
      -
-     - not delivered
+     - delivered
    * - SPEF
      - Parasitics extracted from the routed block.
-     - SS, TT, FF
-     - not delivered
+     - one set of RC rules
+     - delivered
    * - SDC
      - Clocks, port budgets and exceptions, each exception with its reason.
      - ``func``, ``shift``
-     - not delivered
+     - delivered
 
-The repository's build produces the slice's views from a clean checkout, and
-rebuilding the slice from synthesis gave the same netlist and DEF.
+The repository's build produces the views of both levels from a clean
+checkout. Rebuilding the slice from synthesis gave the same netlist and DEF,
+and rebuilding the top at another thread count gave the same netlist, DEF and
+parasitics.
 
 
 Not yet delivered
@@ -325,7 +339,6 @@ Not yet delivered
 
 The following items are not yet in place:
 
-* the top's views and its sign-off run,
-* the top's abstract with the reserved tracks left open,
-* the top's static drop and the power of its logic,
+* the top's abstract with the reserved tracks left open, and its Liberty
+  model,
 * the bump positions.

@@ -6,7 +6,8 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the typi
 30 ps of setup uncertainty, pinned to four threads. Slack is in ps, area in um2 (cells and macros
 within the level, slices excluded at the top), overflow in global-route tracks. Hold is the worst hold
 slack at the fast corner with ideal clocks. A dash marks a figure that the stage does not give. The
-records behind the rows are Slice through placement, Slice sign-off and Top through placement.
+records behind the rows are Slice through placement, Slice sign-off, Top through placement and Top
+through routing. From the routed runs on, the thread count is 8 or 12, which gives the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +72,16 @@ records behind the rows are Slice through placement, Slice sign-off and Top thro
      - 0
      - 9,246
      - own grid for the tag macros, SIGNOFF PASS
+   * - l1d_slice
+     - backend 4
+     - sign-off
+     - +91.4 (sign-off)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,220
+     - scan chains end on reset registers, trunks held to M5 and M6, SIGNOFF PASS
    * - l1d
      - 5
      - detailed placement
@@ -121,3 +132,43 @@ records behind the rows are Slice through placement, Slice sign-off and Top thro
      - -
      - 8,300
      - run of record, on the slice's own views
+   * - l1d
+     - fed732c
+     - sign-off
+     - +33.4 (sign-off)
+     - 0
+     - +7.8
+     - -
+     - stopped
+     - 9,781
+     - first whole run: slew, drop and pin-edge spacing fail
+   * - l1d
+     - t4
+     - routed
+     - +15.7 (staged)
+     - 0
+     - +8.1
+     - -
+     - 0
+     - -
+     - pin wires whole in the abstract's band, slots above it
+   * - l1d
+     - t7
+     - routed
+     - +13.8 (staged)
+     - 0
+     - -1.4 (SS)
+     - 795
+     - 0
+     - -
+     - crossing buffers at the row edge, M7 estimate and spreading
+   * - l1d
+     - t9
+     - sign-off
+     - +15.2 (sign-off)
+     - 0
+     - +9.0
+     - 795
+     - 0
+     - 9,984
+     - ECO stage, SIGNOFF PASS

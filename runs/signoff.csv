@@ -1,15 +1,30 @@
 name,figure,value
+l1d,bench_hit_bytes_per_cycle,64
+l1d,bench_hit_latency_cycles,8
+l1d,cell_area_um2,9983.54
+l1d,core_area_um2,203383
+l1d,die_area_um2,203404
+l1d,excepted_endpoints,200
+l1d,exceptions,10
+l1d,hold_slack_ns,0.009049
+l1d,max_delays_ns,1
+l1d,period_ns,1
+l1d,power_mw,381.468
+l1d,setup_slack_ns,0.015214
+l1d,synth_cells,30674
+l1d,timed_endpoints,66686
+l1d,wire_length_um,1.50288e+06
 l1d_slice,bench_hit_bytes_per_cycle,64
 l1d_slice,bench_hit_latency_cycles,8
-l1d_slice,cell_area_um2,3322.11
+l1d_slice,cell_area_um2,3329.84
 l1d_slice,core_area_um2,7973.98
 l1d_slice,die_area_um2,17414.3
 l1d_slice,excepted_endpoints,0
 l1d_slice,exceptions,2
-l1d_slice,hold_slack_ns,0.012432
+l1d_slice,hold_slack_ns,0.010586
 l1d_slice,period_ns,1
-l1d_slice,power_mw,46.068
-l1d_slice,setup_slack_ns,0.102587
+l1d_slice,power_mw,46.1294
+l1d_slice,setup_slack_ns,0.091359
 l1d_slice,synth_cells,12393
 l1d_slice,timed_endpoints,24510
-l1d_slice,wire_length_um,232819
+l1d_slice,wire_length_um,235452
