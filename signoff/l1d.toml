@@ -70,8 +70,10 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]",
 reason = "by the specification the AHB registers are words at haddr[11:2] and hsize is not checked, htrans[1] alone tells a transfer from idle, CTRL holds only bit 0 of hwdata, and an LSU address names a 16-byte word whose bytes the mask selects, so bits [3:0] of each lane are never read"
 
 # supply enters on M9 from bumps at a 50 um pitch for each rail, VDD at (25 + 50 i, 25 + 50 j) um and VSS
-# at (50 + 50 i, 50 + 50 j) um, each under a 16 um pad. the sources are points on the M9 straps under each
-# pad, four along each of its two straps. the slices' own drop (0.75 percent) comes on top of the top's share.
+# at (50 + 50 i, 50 + 50 j) um, each under a 16 um pad. the pad size is this design's assumption, since the
+# specification gives only the pitch. the sources are points on the M9 straps under each pad, four along
+# each of its two straps; the two lists are the output of signoff/bump_sources.py. the slices' own drop
+# (0.75 percent) comes on top of the top's share.
 [power]
 sources.VDD = [
   ["M9", 22.0, 19.0], ["M9", 22.0, 23.0], ["M9", 22.0, 27.0], ["M9", 22.0, 31.0], ["M9", 32.0, 19.0], ["M9", 32.0, 23.0], ["M9", 32.0, 27.0], ["M9", 32.0, 31.0],
