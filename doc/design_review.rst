@@ -162,7 +162,9 @@ Plan review
      - The south row is placed so that its mirrored tracks, the reserved ones
        included, lie on the top's grid and in phase with the north row.
      - floorplan check in CI (track phase of the south row), top placement
-       run
+       run; floorplan check on the placed top of the routed run of record,
+       reserved M6 phase 0.016 um modulo 0.256 in both rows
+       (``runs/top_routing.rst``)
    * - R13
      - A request refused for want of a credit in the acquire's cycle is given
        the new epoch, while the order table placed requests "in the acquire's

@@ -261,5 +261,20 @@ Own checks on the routed top
      - every control output and ``scan_out[0..39]`` known in functional mode for 400 samples after
        reset
 
+The floorplan check on the placed top of the same run (``make -f tools/tools.mk LEVEL=l1d views
+STAGE=3_place``, then ``checks/floorplan_check.sh l1d build/l1d/abstract/l1d.def``) passes:
+
+.. code-block:: text
+
+   PASS slice_rows: rows at y = 5.152 291.584 um
+   PASS channels: channels between neighbours 10.368 10.368 10.368 10.368 10.368 10.368 um
+   PASS track_phase: reserved M6 phase north 0.016, south 0.016 um modulo 0.256
+   PASS reserved_m7_tracks: 1644 M7 tracks held free, 1644 expected, 0 of them missing
+   PASS scan_chains: chains of 2041 2039 2040 2040 2040 2040 2040 48 flops reach their scan_out, 14328 of 14328 scan flops
+
+On the routed DEF the same check fails ``reserved_m7_tracks`` (0 held), because the flow's final stage
+deletes the routing obstructions; the rule check finds no shape on those tracks (Trentonite-L1D
+integration notes, section Integration hazards).
+
 Flat timing reads 835 drivers without parasitics. They are the carry outputs (``CON``) of adder cells
 that drive no pin, so their nets have no wire.
