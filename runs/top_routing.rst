@@ -278,3 +278,34 @@ integration notes, section Integration hazards).
 
 Flat timing reads 835 drivers without parasitics. They are the carry outputs (``CON``) of adder cells
 that drive no pin, so their nets have no wire.
+
+Clean checkout
+==============
+
+``make signoff`` in a fresh clone, with its own empty build folder and the default 4 threads,
+rebuilt both levels from synthesis to GDS and hand-off views. The slice's netlist, DEF, LEF and slow
+Liberty and the top's netlist, DEF and SPEF came out the same as those of the runs of record, byte for
+byte, and the top's GDS differs only in the date stamps of its structures. That first clone, at
+commit bfc976c, passed the slice's whole run and every check of the top's but ``record``, since that
+commit held no record row for the top yet. In the same clone at commit c4e3fd6, with the new bench
+checks (``runs/mutants.rst``), ``make signoff`` ran both whole runs and the own checks through to the
+end:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1d_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS l1d: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   RULE CHECK l1d_slice PASS
+   RULE CHECK l1d PASS
+   SHARE CHECK PASS
+   CLOCK TREE l1d SS PASS
+   CLOCK TREE l1d FF PASS
+   SCAN SHIFT PASS l1d_slice
+   SCAN SHIFT PASS l1d
+   RESET X PASS l1d_slice
+   RESET X PASS l1d
+   FLAT TIMING PASS
+
+with every planted fault refused. In the clone, ``lock`` found no locked targets to compare with and
+was not applicable. It passed in the runs of record.
+
