@@ -32,6 +32,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CTS_ARGS='$(CTS_ARGS)' \
   WORK_HOME=$(LEVEL_BUILD)/flow \
   OPENROAD_EXE=$(LAYPNR) \
+  CLOCK_TRUNK_TCL=$(PROJECT_ROOT)/tools/clock_trunk_layers.tcl \
   SYNTH_NETLIST_FILES=$(LEVEL_NETLIST) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \

@@ -9,4 +9,4 @@ set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 
-source [file join [file dirname [info script]] clock_trunk_layers.tcl]
+source $::env(CLOCK_TRUNK_TCL)

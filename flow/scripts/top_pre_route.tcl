@@ -21,7 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-source [file join [file dirname [info script]] clock_trunk_layers.tcl]
+source $::env(CLOCK_TRUNK_TCL)
 
 
 # wires across a slice row
