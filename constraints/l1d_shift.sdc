@@ -12,6 +12,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
 # scan_en holds every scan flop in shift
 set_case_analysis 1 [get_ports scan_en]
 
+# in shift every scan flop takes its scan input, so a functional path between the two clocks ends on
+# a deselected input and its hold check guards nothing. the clk_fabric registers form a chain of their
+# own, so no chain link crosses between the clocks.
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

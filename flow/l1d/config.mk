@@ -69,7 +69,9 @@ export SCAN_CHAIN_ENDS = *u_lsu_port.count* *u_lsu_port.lsu_ready* *u_lsu_port.r
   *u_lsu_port.write_pointer* slice_reset_n* u_ahb_regs.ahb_hresp* u_epoch_mgr.* *credit_count* \
   *gen_buffer*.count* *credits_to_give* *write_select* *read_select* *priority_mask* *mreq_credit* \
   *rsp_credit* *wb_valid* u_req_xbar.select_valid* u_req_xbar.init_done* u_l2_arb.l2_req_valid*
-export PRE_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/top_pre_global_place.tcl
+export L2_PIN_LAYER = M5
+export L2_PIN_SPAN = 300
 export POST_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/top_port_buffers.tcl
 export PRE_RESIZE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
@@ -102,6 +104,7 @@ export CLOCK_TRUNK_BLOCKS = l1d_slice
 # slower than the flow's), and a buffer ahead of each endpoint whose hold slack is under 12 ps
 export PRE_FILLCELL_TCL = $(L1D_SCRIPTS)/top_eco.tcl
 export ECO_SLEW_PS = 270
+export ECO_SETUP_PS = 25
 export ECO_HOLD_PS = 12
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 

@@ -2,8 +2,9 @@
 # the flow repairs slew and hold on estimated wires, and sign-off's extraction read a few nets slower:
 # weak gates on crowded spine nets over the 0.32 ns slew limit, and a scan path under its hold margin.
 # this stage extracts the routed wires, upsizes the driver of each pin whose slew at the slow corner
-# is over ECO_SLEW_PS, puts a buffer ahead of each endpoint whose hold slack at either corner is under
-# ECO_HOLD_PS, and routes the touched nets again. times are in the libraries' unit, the picosecond.
+# is over ECO_SLEW_PS, sizes the cells of paths whose setup slack is under ECO_SETUP_PS, puts a buffer
+# ahead of each endpoint whose hold slack at either corner is under ECO_HOLD_PS, and routes the
+# touched nets again. times are in the libraries' unit, the picosecond.
 set eco_slew $::env(ECO_SLEW_PS)
 set eco_hold $::env(ECO_HOLD_PS)
 set block [ord::get_db_block]
@@ -99,6 +100,33 @@ dict for {name net} $drivers {
   incr resized
 }
 
+# setup: the cells of paths under ECO_SETUP_PS at the slow corner are sized, with no new buffers, since
+# a few paths through weak gates of the lsu ports came out a little late on some runs
+set eco_setup $::env(ECO_SETUP_PS)
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $eco_setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+set sized 0
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    incr added
+  } elseif {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+    continue
+  } else {
+    incr sized
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+# the router's repair mends the hold of the paths that it slows, with buffers of its own
+puts "eco: $sized cells sized for setup, $added hold buffers added with them"
+
 # hold: a buffer ahead of each endpoint under the ECO margin at either corner
 set buffered 0
 foreach corner {slow fast} {
@@ -121,7 +149,7 @@ foreach corner {slow fast} {
   }
 }
 
-if {$resized || $buffered} {
+if {$resized || $sized || $added || $buffered} {
   # legalize with the padding that every placement of this flow keeps, and route again the nets of
   # every cell that moved
   source [file join [file dirname [info script]] cell_padding.tcl]
@@ -160,6 +188,6 @@ if {$resized || $buffered} {
 
 # what is left
 set left [llength [eco_slew_pins $eco_slew]]
-puts "eco: $resized drivers upsized, $buffered hold buffers; $left pins still over $eco_slew ps at the slow corner"
+puts "eco: $resized drivers upsized for slew, $sized cells sized for setup, [expr {$added + $buffered}] hold buffers; $left pins still over $eco_slew ps at the slow corner"
 report_worst_slack -max
 report_worst_slack -min

@@ -21,6 +21,43 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# channels and edge strips beside the slice rows
+# a net across a slice row runs the whole row on one vertical layer. in a channel M3 and M5 take it at
+# about 26 ohm/um against 15 on M7, and every crossing over 0.27 ns at the slow corner ran down a
+# channel on M5, so the channels and the strips at the die's side edges offer nothing below M7 along the
+# rows. 2 um at each end stay open for the way down to the edge and spine rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+array unset row_boxes
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(CLOCK_TRUNK_BLOCKS)} {
+    set box [$inst getBBox]
+    lappend row_boxes([$box yMin]) [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set open_end [expr {round(2.0 * $dbu)}]
+set closed 0
+foreach row_low [array names row_boxes] {
+  set boxes [lsort -integer -index 0 $row_boxes($row_low)]
+  set edges [list [$die xMin]]
+  foreach box $boxes {
+    lappend edges [lindex $box 0] [lindex $box 1]
+  }
+  lappend edges [$die xMax]
+  set low [expr {($row_low + $open_end) / double($dbu)}]
+  set high [expr {([lindex $boxes 0 2] - $open_end) / double($dbu)}]
+  foreach {left right} $edges {
+    if {$right <= $left} continue
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment [list [expr {$left / double($dbu)}] $low [expr {$right / double($dbu)}] $high] \
+        -layer $layer -adjustment 1.0
+    }
+    incr closed
+  }
+}
+puts "l1d: $closed channels and strips beside the slice rows closed below M7"
+
 source $::env(CLOCK_TRUNK_TCL)
 
 
