@@ -101,7 +101,64 @@ own-checks:
 	done; \
 	exit $$status
 
-signoff: signoff-layout
-	$(SIGNOFF) run signoff/l1d_slice.toml --out build/signoff/l1d_slice.full
-	$(SIGNOFF) run signoff/l1d.toml --out build/signoff/l1d.full
+# hand-off views of both levels from their routed databases, with the top's abstract and timing model
+# checked against its layout and netlist, and each level's resolved constraints against the originals;
+# the top's views are written beside the slice's
+.PHONY: handoff
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP_VIEWS ?= build/l1d/abstract
+RULE_CHECKS ?= build/checks
+handoff: signoff-layout
+	mkdir -p $(HANDOFF_DIR)/l1d_slice $(HANDOFF_DIR)/l1d
+	$(MAKE) -f tools/top.mk views TOP_VIEWS=$(abspath $(HANDOFF_TOP_VIEWS))
+	for level in l1d_slice l1d; do \
+	  REPORT=$(RULE_CHECKS)/rule_check_$$level.txt PENDING=$(RULE_CHECKS)/pending.txt \
+	    $(MAKE) --no-print-directory check-rules-$$level || exit 1; \
+	  cp $(RULE_CHECKS)/rule_check_$$level.txt $(HANDOFF_DIR)/$$level/rule_check.txt || exit 1; \
+	  for kind in gds v spef; do cp build/$$level/final/$$level.$$kind $(HANDOFF_DIR)/$$level/ || exit 1; done; \
+	done
+	cp $(addprefix build/l1d_slice/abstract/l1d_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF_DIR)/l1d_slice/
+	$(MAKE) --no-print-directory handoff-sdc
+	cp $(HANDOFF_TOP_VIEWS)/l1d.lef $(HANDOFF_TOP_VIEWS)/l1d_slow.lib $(HANDOFF_TOP_VIEWS)/l1d_typical.lib \
+	  $(HANDOFF_TOP_VIEWS)/l1d_fast.lib $(HANDOFF_DIR)/l1d/
+	{ echo "clock figures of the routed l1d in ps, from the timing model sessions (constraints/l1d_views.sdc)"; \
+	  for corner in slow typical fast; do echo; cat $(HANDOFF_TOP_VIEWS)/clock_$$corner.txt || exit 1; done; \
+	} > $(HANDOFF_DIR)/l1d/clock_figures.txt
+	$(MAKE) -s --no-print-directory check-abstract-l1d CHECK_TOP_VIEWS=$(HANDOFF_DIR)/l1d > $(HANDOFF_DIR)/l1d/abstract_check.txt
+	$(MAKE) --no-print-directory check-model-l1d CHECK_TOP_VIEWS=$(HANDOFF_DIR)/l1d CHECK_TOP_NETLIST=$(HANDOFF_DIR)/l1d/l1d.v \
+	  CHECK_TOP_SPEF=$(HANDOFF_DIR)/l1d/l1d.spef CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice CHECK_WORK=$(HANDOFF_DIR)/checks
+	cp $(HANDOFF_DIR)/checks/model_check_*.txt $(HANDOFF_DIR)/l1d/
+	set -o pipefail; $(MAKE) --no-print-directory check-sdc CHECK_SDC_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_DIR)/checks \
+	  CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice | tee $(HANDOFF_DIR)/checks/sdc_check.txt
+	for level in l1d_slice l1d; do \
+	  grep -E "^SDC CHECK [A-Z]+ $${level}_(func|shift):" $(HANDOFF_DIR)/checks/sdc_check.txt > $(HANDOFF_DIR)/$$level/sdc_check.txt || exit 1; \
+	done
+
+# each level's constraints with the port references resolved on its routed netlist and parasitics at
+# the slow corner, since the originals source the sign-off helper, which an integrator does not have
+.PHONY: handoff-sdc
+handoff-sdc:
+	mkdir -p $(HANDOFF_DIR)/checks
+	platform=$${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7; \
+	for level in l1d_slice l1d; do \
+	  lefs="$$platform/lef/fakeram_256x128.lef $$platform/lef/fakeram_32x46.lef"; \
+	  libs="$$platform/lib/NLDM/fakeram_256x128.lib $$platform/lib/NLDM/fakeram_32x46.lib"; \
+	  if [ $$level = l1d ]; then \
+	    lefs="$$lefs $(HANDOFF_DIR)/l1d_slice/l1d_slice.lef"; \
+	    libs="$$libs $(HANDOFF_DIR)/l1d_slice/l1d_slice_slow.lib"; \
+	  fi; \
+	  for mode in func shift; do \
+	    LEVEL=$$level NETLIST=$(HANDOFF_DIR)/$$level/$$level.v SPEF=$(HANDOFF_DIR)/$$level/$$level.spef \
+	      SDC=constraints/$${level}_$$mode.sdc MACRO_LEFS="$$lefs" MACRO_LIBS="$$libs" FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	      OUTPUT=$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc openroad -no_init -exit -threads 4 flow/scripts/handoff_sdc.tcl \
+	      > $(HANDOFF_DIR)/checks/sdc_$${level}_$$mode.log 2>&1 || { tail -5 $(HANDOFF_DIR)/checks/sdc_$${level}_$$mode.log; exit 1; }; \
+	    grep "resolved constraints" $(HANDOFF_DIR)/checks/sdc_$${level}_$$mode.log || exit 1; \
+	  done; \
+	done
+
+# SIGNOFF_FLAGS=--release applies the release bars to both whole runs
+SIGNOFF_FLAGS ?=
+signoff: handoff
+	$(SIGNOFF) run signoff/l1d_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_slice.full
+	$(SIGNOFF) run signoff/l1d.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d.full
 	$(MAKE) own-checks

@@ -32,3 +32,112 @@ check-faults:
 	checks/share_fault.sh $(CHECK_SLICE_DEF) || status=1; \
 	checks/clock_fault.sh $(CHECK_SLICE_DEF) || status=1; \
 	exit $$status
+
+# the top's abstract read back: its pins on their edges, supply pins on the straps, every reserved
+# track open and no obstruction within the spacing of a signal pin's shape, and the same check refusing
+# an obstruction planted on a reserved track of each layer or beside a pin
+CHECK_TOP_VIEWS ?= build/l1d/abstract
+CHECK_SLICE_LEF ?= build/l1d_slice/abstract/l1d_slice.lef
+CHECK_SLICE_VIEWS ?= build/l1d_slice/abstract
+CHECK_TOP_NETLIST ?= build/l1d/final/l1d.v
+CHECK_WORK ?= build/checks
+
+.PHONY: check-abstract-l1d check-abstract-fault check-model-l1d check-model-fault
+
+check-abstract-l1d:
+	set -o pipefail; LEF=$(CHECK_TOP_VIEWS)/l1d.lef DEF=$(CHECK_TOP_DEF) SLICE_LEF=$(CHECK_SLICE_LEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  openroad -exit -no_init -threads 2 checks/abstract_check.tcl | grep -E '^(PASS|FAIL|ABSTRACT)'
+
+# an M7 obstruction on the track at x = 0.208 + 0.256 * 100 um, an M6 one over slice 0 on the track at
+# y = 0.016 + 0.256 * 1200 um, and an M5 one 0.012 um beside the pin l2_req_valid, within the spacing
+check-abstract-fault:
+	mkdir -p $(CHECK_WORK)/abstract_fault
+	status=0; \
+	for fault in "M7 25.800 100.000 25.816 102.000" "M6 20.000 307.200 22.000 307.232"; do \
+	  set -- $$fault; \
+	  awk -v layer=$$1 -v rect="$$2 $$3 $$4 $$5" '{ print } $$1 == "LAYER" && $$2 == layer && $$3 == "DESIGNRULEWIDTH" { print "     RECT  " rect " ;" }' \
+	    $(CHECK_TOP_VIEWS)/l1d.lef > $(CHECK_WORK)/abstract_fault/l1d.lef; \
+	  if cmp -s $(CHECK_TOP_VIEWS)/l1d.lef $(CHECK_WORK)/abstract_fault/l1d.lef; then \
+	    echo "ABSTRACT FAULT FAIL: no obstruction planted on $$1"; status=1; continue; \
+	  fi; \
+	  LEF=$(CHECK_WORK)/abstract_fault/l1d.lef DEF=$(CHECK_TOP_DEF) SLICE_LEF=$(CHECK_SLICE_LEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	    openroad -exit -no_init -threads 2 checks/abstract_check.tcl > $(CHECK_WORK)/abstract_fault/$$1.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q "^FAIL reserved_$$1: 1 of" $(CHECK_WORK)/abstract_fault/$$1.log && \
+	     [ "$$(grep -c '^FAIL' $(CHECK_WORK)/abstract_fault/$$1.log)" = 1 ]; then \
+	    echo "ABSTRACT FAULT PASS: the check refused an obstruction on a reserved $$1 track"; \
+	  else \
+	    echo "ABSTRACT FAULT FAIL: the check missed an obstruction on a reserved $$1 track (exit $$code)"; status=1; \
+	  fi; \
+	done; \
+	rect=$$(awk '$$1 == "PIN" && $$2 == "l2_req_valid" { pin = 1 } pin && $$1 == "RECT" { printf "%.3f %.3f %.3f %.3f", $$4 + 0.012, $$3, $$4 + 0.036, $$5; exit }' \
+	  $(CHECK_TOP_VIEWS)/l1d.lef); \
+	awk -v rect="$$rect" '{ print } $$1 == "OBS" { print "    LAYER M5 ;"; print "     RECT  " rect " ;" }' \
+	  $(CHECK_TOP_VIEWS)/l1d.lef > $(CHECK_WORK)/abstract_fault/l1d.lef; \
+	LEF=$(CHECK_WORK)/abstract_fault/l1d.lef DEF=$(CHECK_TOP_DEF) SLICE_LEF=$(CHECK_SLICE_LEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  openroad -exit -no_init -threads 2 checks/abstract_check.tcl > $(CHECK_WORK)/abstract_fault/pin_edge.log 2>&1; \
+	code=$$?; \
+	if [ -n "$$rect" ] && [ $$code -eq 1 ] && grep -q "^FAIL pin_edge: 1 obstruction shapes" $(CHECK_WORK)/abstract_fault/pin_edge.log && \
+	   [ "$$(grep -c '^FAIL' $(CHECK_WORK)/abstract_fault/pin_edge.log)" = 1 ]; then \
+	  echo "ABSTRACT FAULT PASS: the check refused an M5 obstruction at ($$rect) beside the pin l2_req_valid"; \
+	else \
+	  echo "ABSTRACT FAULT FAIL: the check missed an M5 obstruction at ($$rect) beside the pin l2_req_valid (exit $$code)"; status=1; \
+	fi; \
+	exit $$status
+
+# the top's timing model at each corner against the routed netlist with its parasitics, and the check
+# refusing a model with one arc moved by 20 ps
+check-model-l1d:
+	status=0; \
+	for corner in slow typical fast; do \
+	  python3 checks/model_check.py --corner $$corner --model $(CHECK_TOP_VIEWS)/l1d_$$corner.lib \
+	    --netlist $(CHECK_TOP_NETLIST) --spef $(CHECK_TOP_SPEF) --slice-lib $(CHECK_SLICE_VIEWS)/l1d_slice_$$corner.lib \
+	    --work $(CHECK_WORK)/model --report $(CHECK_WORK)/model_check_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+check-model-fault:
+	python3 checks/model_check.py --fault --corner fast --model $(CHECK_TOP_VIEWS)/l1d_fast.lib \
+	  --netlist $(CHECK_TOP_NETLIST) --spef $(CHECK_TOP_SPEF) --slice-lib $(CHECK_SLICE_VIEWS)/l1d_slice_fast.lib \
+	  --work $(CHECK_WORK)/model_fault --report $(CHECK_WORK)/model_fault/model_check_fast.txt
+
+# the hand-off's resolved constraints of each level and mode against the originals: both read in fresh
+# sessions on the handed-off netlist and parasitics must give the same worst setup and hold slack at SS
+CHECK_SDC_DIR ?= build/handoff
+
+.PHONY: check-sdc check-sdc-fault
+
+check-sdc:
+	status=0; \
+	for level in l1d_slice l1d; do \
+	  for mode in func shift; do \
+	    checks/sdc_check.sh $$level constraints/$${level}_$$mode.sdc $(CHECK_SDC_DIR)/$$level/$${level}_$$mode.sdc \
+	      $(CHECK_SDC_DIR)/$$level/$$level.v $(CHECK_SDC_DIR)/$$level/$$level.spef $(CHECK_WORK)/sdc $(CHECK_SLICE_VIEWS) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# the slice's functional constraints with 10 ps more setup uncertainty, and with the helper sourced again
+check-sdc-fault:
+	mkdir -p $(CHECK_WORK)/sdc_fault/uncertainty $(CHECK_WORK)/sdc_fault/helper
+	status=0; \
+	resolved=$(CHECK_SDC_DIR)/l1d_slice/l1d_slice_func.sdc; \
+	sed 's/^set_clock_uncertainty -setup 30.0000 /set_clock_uncertainty -setup 40.0000 /' $$resolved \
+	  > $(CHECK_WORK)/sdc_fault/uncertainty/l1d_slice_func.sdc; \
+	{ echo "source /opt/signoff/sdc.tcl"; cat $$resolved; } > $(CHECK_WORK)/sdc_fault/helper/l1d_slice_func.sdc; \
+	for fault in uncertainty helper; do \
+	  if cmp -s $$resolved $(CHECK_WORK)/sdc_fault/$$fault/l1d_slice_func.sdc; then \
+	    echo "SDC FAULT FAIL: nothing planted for $$fault"; status=1; continue; \
+	  fi; \
+	  checks/sdc_check.sh l1d_slice constraints/l1d_slice_func.sdc $(CHECK_WORK)/sdc_fault/$$fault/l1d_slice_func.sdc \
+	    $(CHECK_SDC_DIR)/l1d_slice/l1d_slice.v $(CHECK_SDC_DIR)/l1d_slice/l1d_slice.spef $(CHECK_WORK)/sdc_fault/$$fault \
+	    > $(CHECK_WORK)/sdc_fault/$$fault/check.txt; \
+	  code=$$?; \
+	  cat $(CHECK_WORK)/sdc_fault/$$fault/check.txt; \
+	  if [ $$code -eq 1 ] && grep -q '^SDC CHECK FAIL' $(CHECK_WORK)/sdc_fault/$$fault/check.txt; then \
+	    echo "SDC FAULT PASS: the check refused the $$fault fault"; \
+	  else \
+	    echo "SDC FAULT FAIL: the check missed the $$fault fault (exit $$code)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
