@@ -38,7 +38,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(LEVEL_RESULTS)/1_2_yosys.v -o $(LEVEL_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan globalplace place cts globalroute route finish final handoff views timing stage-timing picture routed-picture
+.PHONY: synth floorplan globalplace place cts globalroute route finish final handoff abstract views timing stage-timing picture routed-picture
 
 synth: $(LEVEL_NETLIST)
 
@@ -102,19 +102,27 @@ final: finish
 	  cp $(LEVEL_RESULTS)/$(FINAL_STAGE).$$kind $(LEVEL_FINAL)/$(LEVEL).$$kind || exit 1; \
 	done
 
-# abstract LEF and one Liberty timing model a corner, each corner in a session of its own
+# abstract LEF and one Liberty timing model a corner, each corner in a session of its own. the abstract
+# alone is written from the routed database by the abstract target, to another file with LEVEL_LEF and
+# LEVEL_LEF_LOGS.
 VIEW_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_views.sdc
 VIEW_CORNERS = slow typical fast
+LEVEL_LEF ?= $(LEVEL_BUILD)/abstract/$(LEVEL).lef
+LEVEL_LEF_LOGS ?=
 handoff: final
 	mkdir -p $(LEVEL_BUILD)/abstract
-	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=handoff_lef \
-	  VIEW_STAGE=$(FINAL_STAGE) VIEW_LEF=$(LEVEL_BUILD)/abstract/$(LEVEL).lef > /dev/null
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk LEVEL=$(LEVEL) abstract
 	for corner in $(VIEW_CORNERS); do \
 	  $(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_timing_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEW_STAGE=$(FINAL_STAGE) \
 	    VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib > /dev/null || exit 1; \
 	  test -s $(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib || exit 1; \
 	done
+
+abstract:
+	mkdir -p $(dir $(LEVEL_LEF))
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=handoff_lef \
+	  VIEW_STAGE=$(FINAL_STAGE) VIEW_LEF=$(abspath $(LEVEL_LEF)) $(if $(LEVEL_LEF_LOGS),LOG_DIR=$(abspath $(LEVEL_LEF_LOGS))) > /dev/null
 
 # worst paths at the slow corner with placement parasitics
 timing:

@@ -40,7 +40,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan globalplace place placerepair cts globalroute route finish final timing picture
+.PHONY: synth floorplan globalplace place placerepair cts globalroute route finish final handoff abstract views crossings cell-breakdown timing picture
 
 synth: $(TOP_NETLIST)
 
@@ -93,6 +93,44 @@ final: finish
 	for kind in odb def gds v spef sdc; do \
 	  cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/l1d.$$kind || exit 1; \
 	done
+
+# abstract LEF, and one Liberty timing model a corner with the clock figures of that corner, each corner in
+# a session of its own
+TOP_VIEWS ?= $(TOP_BUILD)/abstract
+TOP_VIEW_SDC = $(PROJECT_ROOT)/constraints/l1d_views.sdc
+TOP_VIEW_CORNERS = slow typical fast
+TOP_VIEW_FLOW = $(FLOW) run LOG_DIR=$(TOP_VIEWS)/logs VIEW_STAGE=6_final
+handoff: final
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/top.mk views
+
+abstract:
+	mkdir -p $(TOP_VIEWS)
+	$(TOP_VIEW_FLOW) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=handoff_lef \
+	  VIEW_LEF=$(TOP_VIEWS)/l1d.lef > /dev/null
+	grep '^l1d abstract: ' $(TOP_VIEWS)/logs/handoff_lef.log
+
+views: abstract
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  rm -f $(TOP_VIEWS)/l1d_$$corner.lib $(TOP_VIEWS)/clock_$$corner.txt; \
+	  $(TOP_VIEW_FLOW) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_timing_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    CORNERS=$$corner TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' VIEW_SDC=$(TOP_VIEW_SDC) \
+	    VIEW_LIB=$(TOP_VIEWS)/l1d_$$corner.lib VIEW_FIGURES=$(TOP_VIEWS)/clock_$$corner.txt > /dev/null || exit 1; \
+	  test -s $(TOP_VIEWS)/l1d_$$corner.lib && grep -q '^port_registers ahb' $(TOP_VIEWS)/clock_$$corner.txt || exit 1; \
+	done
+
+# nets across the slice rows with their worst slew, on the sign-off's slow extraction of the layout, and
+# the top's cells by origin and stage with its hold buffers by the check that needs them
+CROSSING_SPEF ?= $(PROJECT_ROOT)/build/signoff/l1d.full/parasitics/SS.spef
+crossings:
+	mkdir -p $(TOP_BUILD)/reports
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/crossing_nets.tcl RUN_LOG_NAME_STEM=crossings \
+	  CROSSING_STAGE=6_final CROSSING_SPEF=$(CROSSING_SPEF) CROSSING_REPORT=$(TOP_BUILD)/reports/crossings.tsv > /dev/null
+	python3 $(PROJECT_ROOT)/flow/scripts/crossing_summary.py $(TOP_BUILD)/reports/crossings.tsv $(TOP_FINAL)/l1d.def \
+	  $(TOP_BUILD)/reports/crossings.txt
+
+cell-breakdown:
+	OPENROAD_EXE=$(LAYPNR) python3 $(PROJECT_ROOT)/flow/scripts/top_cell_breakdown.py --flow $(TOP_BUILD)/flow \
+	  --def-file $(TOP_FINAL)/l1d.def --spef $(TOP_FINAL)/l1d.spef --slice-views $(SLICE_VIEWS) --out $(TOP_BUILD)/reports/cells
 
 # slack by scene, clock arrival and slew, and cell flavors of a stage, at the slow, typical and fast
 # corners, with the shift mode at the fast corner
