@@ -101,11 +101,13 @@ export CLOCK_TRUNK_BLOCKS = l1d_slice
 
 # ECO on the routed wires, ahead of the fillers: drivers upsized where a pin's slew at the slow corner
 # is over 0.27 ns (the 0.32 ns limit less the 15% by which sign-off's extraction read spine nets
-# slower than the flow's), and a buffer ahead of each endpoint whose hold slack is under 12 ps
+# slower than the flow's), cells sized on paths under 25 ps of setup slack, and a buffer ahead of each
+# endpoint whose hold slack is under 18 ps, since sign-off read the lsu input ports' hold about 7 ps
+# under the flow's figure
 export PRE_FILLCELL_TCL = $(L1D_SCRIPTS)/top_eco.tcl
 export ECO_SLEW_PS = 270
 export ECO_SETUP_PS = 25
-export ECO_HOLD_PS = 12
+export ECO_HOLD_PS = 18
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # finish
