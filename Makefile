@@ -124,6 +124,7 @@ handoff: signoff-layout
 	{ echo "clock figures of the routed l1d in ps, from the timing model sessions (constraints/l1d_views.sdc)"; \
 	  for corner in slow typical fast; do echo; cat $(HANDOFF_TOP_VIEWS)/clock_$$corner.txt || exit 1; done; \
 	} > $(HANDOFF_DIR)/l1d/clock_figures.txt
+	python3 signoff/bump_sources.py --bumps > $(HANDOFF_DIR)/l1d/bumps.csv
 	$(MAKE) -s --no-print-directory check-abstract-l1d CHECK_TOP_VIEWS=$(HANDOFF_DIR)/l1d > $(HANDOFF_DIR)/l1d/abstract_check.txt
 	$(MAKE) --no-print-directory check-model-l1d CHECK_TOP_VIEWS=$(HANDOFF_DIR)/l1d CHECK_TOP_NETLIST=$(HANDOFF_DIR)/l1d/l1d.v \
 	  CHECK_TOP_SPEF=$(HANDOFF_DIR)/l1d/l1d.spef CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice CHECK_WORK=$(HANDOFF_DIR)/checks

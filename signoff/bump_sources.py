@@ -1,10 +1,13 @@
-"""Prints the [power] source points of signoff/l1d.toml.
+"""Prints the [power] source points of signoff/l1d.toml, or with --bumps the bump centres of each rail
+as CSV for the hand-off.
 
 Each rail has bumps at a 50 um pitch, VDD at (25 + 50 i, 25 + 50 j) um and VSS at (50 + 50 i,
 50 + 50 j) um, each under a 16 um pad that lies wholly on the die. The sources are points on the
 rail's M9 straps under each pad, four along each strap, 4 um apart. The M9 straps are 1.6 um wide at
 a 10 um pitch, VDD from x = 2 um and VSS from x = 7 um (flow/scripts/top_pdn.tcl).
 """
+
+import sys
 
 DIE = (420.864, 483.3)
 PAD = 16.0
@@ -34,7 +37,28 @@ def points(first, strap_offset):
     return result
 
 
+def bumps(first):
+    half = PAD / 2
+    result = []
+    y = first
+    while y + half <= DIE[1]:
+        x = first
+        while x + half <= DIE[0]:
+            result.append((x, y))
+            x += PITCH
+        y += PITCH
+    return result
+
+
 def main():
+    if sys.argv[1:] == ["--bumps"]:
+        print("rail,x_um,y_um,pad_um")
+        for rail, (first, _) in RAILS.items():
+            for x, y in bumps(first):
+                print("%s,%.1f,%.1f,%.1f" % (rail, x, y, PAD))
+        return
+    if sys.argv[1:]:
+        sys.exit("usage: bump_sources.py [--bumps]")
     for rail, (first, strap_offset) in RAILS.items():
         rows = ['["M9", %.1f, %.1f]' % point for point in points(first, strap_offset)]
         lines = []
