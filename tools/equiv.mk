@@ -48,3 +48,60 @@ equiv: $(EQUIV_NETLIST)
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1200" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; grep Verdict equiv.log; exit $$status
+
+# mutant proofs: each patch in tests/equiv is applied to a copy of rtl/, and the mutated level, lowered to Yosys's
+# gate cells, is proved against the reference of the original from reset with free registers. a mutant listed as
+# different has to fail the proof, which shows that the proof sees a change at the ports.
+MUTANT_DIR = $(or $(realpath $(PROJECT_ROOT)/build),$(PROJECT_ROOT)/build)/mut/proofs
+MUTANT_LIST = $(PROJECT_ROOT)/tests/equiv/mutants.txt
+MUTANTS = $(shell awk '!/^\#/ && NF {print $$1}' $(MUTANT_LIST))
+mutant_field = $(shell awk '$$1 == "$(1)" {print $$$(2)}' $(MUTANT_LIST))
+level_sources = $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/$(1).json'))['files']))")
+EQUIV_REF_OPTIONS = $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --blackbox fakeram_32x46 --blackbox fakeram_256x128
+
+.PHONY: mutant-proofs
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS))
+	@cat $(foreach name,$(MUTANTS),$(MUTANT_DIR)/$(name)/verdict)
+
+mutant-proof-%: LEVEL = $(call mutant_field,$*,2)
+mutant-proof-%: EXPECTED = $(call mutant_field,$*,3)
+mutant-proof-%: $(PROJECT_ROOT)/tests/equiv/%.patch $(MUTANT_LIST)
+	@test -n "$(LEVEL)" -a -n "$(EXPECTED)" || { echo "$*: no level or verdict in $(MUTANT_LIST)"; exit 1; }
+	rm -rf $(MUTANT_DIR)/$*
+	mkdir -p $(MUTANT_DIR)/$*/in $(MUTANT_DIR)/$*/mutated/rtl
+	cp $(PROJECT_ROOT)/rtl/*.sv $(MUTANT_DIR)/$*/mutated/rtl/
+	cd $(MUTANT_DIR)/$*/mutated && patch -p1 < $<
+	cd $(PROJECT_ROOT) && gatesyn ref --top $(LEVEL) $(EQUIV_REF_OPTIONS) -o $(MUTANT_DIR)/$*/in/ref.v \
+	  $(call level_sources,$(LEVEL)) > $(MUTANT_DIR)/$*/ref.log 2>&1
+	cd $(PROJECT_ROOT) && gatesyn ref --top $(LEVEL) $(EQUIV_REF_OPTIONS) -o $(MUTANT_DIR)/$*/mutated/ref.v \
+	  $(addprefix $(MUTANT_DIR)/$*/mutated/,$(call level_sources,$(LEVEL))) > $(MUTANT_DIR)/$*/mutated/ref.log 2>&1
+	yosys -q -l $(MUTANT_DIR)/$*/lower.log -p "read_verilog -sv -icells $(MUTANT_DIR)/$*/mutated/ref.v; \
+	  hierarchy -top $(LEVEL); proc; techmap; setundef -zero; opt_clean; \
+	  write_verilog -noattr -noexpr $(MUTANT_DIR)/$*/in/mutated.v"
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/mutated.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(LEVEL)'" \
+	  "verilog_design2_top: '$(LEVEL)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+	  "mode: reset" \
+	  "registers: free" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "fine_cells: both" \
+	  "clock: ['clk_core']" \
+	  "reset: {rst_n: 0}" \
+	  "reset_cycles: 2" \
+	  "constants: {scan_en: 0}" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 900" > $(MUTANT_DIR)/$*/job.yaml
+	cd $(MUTANT_DIR)/$* && { eqcheck --config job.yaml > eqcheck.log 2>&1; echo $$? > status; }
+	@status=$$(cat $(MUTANT_DIR)/$*/status); \
+	case "$(EXPECTED):$$status" in \
+	  equivalent:0|different:1) result=pass;; \
+	  *) result=FAIL;; \
+	esac; \
+	echo "$$result $*: expected $(EXPECTED), eqcheck exit $$status, $$(grep -o 'Verdict: [A-Z-]*' $(MUTANT_DIR)/$*/eqcheck.log)" \
+	  | tee $(MUTANT_DIR)/$*/verdict; \
+	test $$result = pass
