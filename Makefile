@@ -96,14 +96,14 @@ signoff-layout:
 own-checks:
 	status=0; \
 	for target in check-rules-l1d_slice check-rules-l1d check-shares check-clock check-faults \
-	  scan-shift-l1d_slice scan-shift-l1d reset-x-l1d_slice reset-x-l1d flat-timing scan-faults; do \
+	  scan-shift-l1d_slice scan-shift-l1d reset-x-l1d_slice reset-x-l1d flat-timing scan-faults \
+	  handoff-checks check-abstract-fault check-model-fault check-sdc-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 
-# hand-off views of both levels from their routed databases, with the top's abstract and timing model
-# checked against its layout and netlist, and each level's resolved constraints against the originals;
-# the top's views are written beside the slice's
+# hand-off views of both levels from their routed databases; the top's views are written beside the
+# slice's, and handoff-checks, one of the own checks, judges them
 .PHONY: handoff
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_VIEWS ?= build/l1d/abstract
@@ -125,15 +125,25 @@ handoff: signoff-layout
 	  for corner in slow typical fast; do echo; cat $(HANDOFF_TOP_VIEWS)/clock_$$corner.txt || exit 1; done; \
 	} > $(HANDOFF_DIR)/l1d/clock_figures.txt
 	python3 signoff/bump_sources.py --bumps > $(HANDOFF_DIR)/l1d/bumps.csv
-	$(MAKE) -s --no-print-directory check-abstract-l1d CHECK_TOP_VIEWS=$(HANDOFF_DIR)/l1d > $(HANDOFF_DIR)/l1d/abstract_check.txt
+
+# the hand-off views checked: the top's abstract read back, its timing model against the routed netlist
+# and parasitics at each corner, and each resolved SDC against the original. every check runs, and the
+# reports go into the hand-off folders.
+.PHONY: handoff-checks
+handoff-checks:
+	mkdir -p $(HANDOFF_DIR)/checks
+	status=0; \
+	set -o pipefail; \
+	$(MAKE) -s --no-print-directory check-abstract-l1d CHECK_TOP_VIEWS=$(HANDOFF_DIR)/l1d > $(HANDOFF_DIR)/l1d/abstract_check.txt || status=1; \
 	$(MAKE) --no-print-directory check-model-l1d CHECK_TOP_VIEWS=$(HANDOFF_DIR)/l1d CHECK_TOP_NETLIST=$(HANDOFF_DIR)/l1d/l1d.v \
-	  CHECK_TOP_SPEF=$(HANDOFF_DIR)/l1d/l1d.spef CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice CHECK_WORK=$(HANDOFF_DIR)/checks
-	cp $(HANDOFF_DIR)/checks/model_check_*.txt $(HANDOFF_DIR)/l1d/
-	set -o pipefail; $(MAKE) --no-print-directory check-sdc CHECK_SDC_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_DIR)/checks \
-	  CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice | tee $(HANDOFF_DIR)/checks/sdc_check.txt
+	  CHECK_TOP_SPEF=$(HANDOFF_DIR)/l1d/l1d.spef CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice CHECK_WORK=$(HANDOFF_DIR)/checks || status=1; \
+	cp $(HANDOFF_DIR)/checks/model_check_*.txt $(HANDOFF_DIR)/l1d/ || status=1; \
+	$(MAKE) --no-print-directory check-sdc CHECK_SDC_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_DIR)/checks \
+	  CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice | tee $(HANDOFF_DIR)/checks/sdc_check.txt || status=1; \
 	for level in l1d_slice l1d; do \
-	  grep -E "^SDC CHECK [A-Z]+ $${level}_(func|shift):" $(HANDOFF_DIR)/checks/sdc_check.txt > $(HANDOFF_DIR)/$$level/sdc_check.txt || exit 1; \
-	done
+	  grep -E "^SDC CHECK [A-Z]+ $${level}_(func|shift):" $(HANDOFF_DIR)/checks/sdc_check.txt > $(HANDOFF_DIR)/$$level/sdc_check.txt || status=1; \
+	done; \
+	exit $$status
 
 # each level's constraints with the port references resolved on its routed netlist and parasitics at
 # the slow corner, since the originals source the sign-off helper, which an integrator does not have
