@@ -1,19 +1,19 @@
 name,figure,value
 l1d,bench_hit_bytes_per_cycle,64
 l1d,bench_hit_latency_cycles,8
-l1d,cell_area_um2,9983.54
+l1d,cell_area_um2,9768.1
 l1d,core_area_um2,203383
 l1d,die_area_um2,203404
-l1d,excepted_endpoints,200
-l1d,exceptions,10
-l1d,hold_slack_ns,0.009049
+l1d,excepted_endpoints,280
+l1d,exceptions,12
+l1d,hold_slack_ns,0.006925
 l1d,max_delays_ns,1
 l1d,period_ns,1
-l1d,power_mw,381.468
-l1d,setup_slack_ns,0.015214
-l1d,synth_cells,30674
-l1d,timed_endpoints,66686
-l1d,wire_length_um,1.50288e+06
+l1d,power_mw,381.643
+l1d,setup_slack_ns,0.036073
+l1d,synth_cells,31237
+l1d,timed_endpoints,67488
+l1d,wire_length_um,1.42638e+06
 l1d_slice,bench_hit_bytes_per_cycle,64
 l1d_slice,bench_hit_latency_cycles,8
 l1d_slice,cell_area_um2,3329.84
