@@ -114,12 +114,11 @@ Plan review
        420.864 x 483.3 um as built).
      - top placement run: global route overflow 27 tracks, 0.0% of the die
        above 100%, 73% of the M4 and M6 tracks used at the busiest cut;
-       routed top (``runs/top_routing.rst``): 795 tracks over the adjusted
-       capacity on 684 gcells: 637 vertical ones, on M7 over the slice rows
-       where half the tracks are offered, and 43 horizontal ones in the
-       spine, 28 of them in one column at x = 129 um, 1 or 2 tracks each, all
-       with free tracks, and detailed routing clean; map in
-       ``doc/images/l1d_congestion.png``
+       routed top of release 1.0 (layout r5, ``runs/row_crossings.rst``):
+       573 tracks over the adjusted capacity on 502 gcells, 568 of them on
+       M7 at the slices' pin edges and the north edge, where half the M7
+       tracks are offered, and 5 on M2, M3 and M6, and detailed
+       routing clean; map in ``doc/images/l1d_congestion.png``
    * - R9
      - A producer stores data to slice 0 and a flag to slice 1. The flag
        reaches the L2 first and a consumer reads stale data, and the LSU has
@@ -283,3 +282,79 @@ Model check
        the stale copy before its epoch comes back.
      - ``tests/cases/murphi_stale_copy.txt``, the assertion
        ``single_matching_way``, ``make model``
+
+
+Closure review
+==============
+
+The routed and signed-off design was read again for the causes of its small margins. Each row names
+the run record that holds the reports and the before-and-after figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``l2_req_ready`` arrives 550 ps into the cycle after crossing the
+       north slice row and set the enable of the L2 payload's clock gate,
+       whose clock pin is 107 ps ahead of its registers (+15.2 ps). Without
+       the gate it set the round robin, the pops and the buffer counts
+       (+14.9 ps), and ``l2_fill_valid`` set the fill router's entry gates.
+     - medium
+     - A skid register behind the L2 round robin, so that the ready only
+       selects the output register's source and sets the valid flags. The
+       fill router's entry gates open on the registered ready. Worst paths
+       from the ready and the fill valid +36.2 ps and +90.2 ps.
+     - ``runs/l2_inputs.rst``, bench runs of both levels, sign-off
+       ``equiv`` and ``rtl``
+   * - C2
+     - 590 nets cross a slice row unrepeated. 89 ran down a channel on M5 at
+       26 ohm/um, and the L2 nets crossed side by side on M7, with 46 of a
+       net's 52 fF to its neighbours. The worst read 0.317 ns against
+       0.32 ns, and each run's ECO stage found new misses of this kind.
+     - medium
+     - No tracks below M7 in the channels and side strips along the rows,
+       and the 448 L2 data pins spread evenly over 300 um of the north edge.
+       Worst crossing 0.224 ns, no driver upsized for slew by the ECO stage.
+     - ``runs/row_crossings.rst``, ``make -f tools/top.mk crossings``
+   * - C3
+     - The top's figures moved by about 30 ps between runs with small
+       changes of the flow, so a margin of 15 ps could vanish on the next
+       change.
+     - low
+     - The ECO stage sizes the cells of paths under 25 ps of setup slack and
+       buffers endpoints under 18 ps of hold. The layout was built again at
+       another thread count and came out the same.
+     - ``runs/top_stability.rst``
+   * - C4
+     - Eight mutants survived the bench, four of them on reasons read from
+       the RTL, and two of them (a request to another line held between
+       fill beats) on a rule that the specification gave only in words.
+     - low
+     - The specification gives issue beside a fill edge by edge, and the
+       bench checks each hit's latency against it; the AHB reads run at
+       other clock ratios; slices 6 and 92 are proved equal at the ports.
+       Slices 21 and 94 stay open, their proofs undecided, and top 28 stays
+       with its reason.
+     - ``runs/mutants.rst``, bench runs ``fill_race`` and ``ahb``,
+       ``make -f tools/equiv.mk mutant-proofs``
+   * - C5
+     - The shift mode timed ``clk_core`` and ``clk_fabric`` as one
+       synchronous pair, and hold repair put about 134 buffers, in chains of
+       up to 14, on crossing paths that end on deselected inputs in shift.
+     - low
+     - ``set_false_path -hold`` between the two clocks in
+       ``constraints/l1d_shift.sdc``, with its reason.
+     - ``runs/top_cells.rst``
+   * - C6
+     - The integration notes did not say which power the drop analyses
+       count for the SRAM macros.
+     - low
+     - Stated in Trentonite-L1D integration notes, section Power.
+     - ``doc/integration.rst``
+

@@ -10,12 +10,94 @@ one M6 track in four over each slice row free for nets of the compute unit
 that cross it. Its ports are specified in Trentonite-L1D interface, and its
 design in Trentonite-L1D specification.
 
-The RTL is frozen, and an RTL change now needs a reason from a report, a
-review or a failing test. The slice has been routed and has passed sign-off,
-and its views are delivered. The top has been routed and closes timing with
-the slice's views, but it has not been signed off and its views are not yet
-delivered. Figures of the top below come from its routed database, and items
-still open are marked planned or estimated.
+Both levels are signed off, and ``make handoff`` writes the views below from
+the routed databases of both levels. Figures marked (est.) rest on an abstract
+or on the typical-only SRAM models.
+
+
+Hand-off files
+==============
+
+``make handoff`` writes one folder for each level under ``build/handoff``.
+``make signoff`` builds the same folders before its sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - File
+     - Content
+     - Corners, modes
+   * - ``l1d/l1d.gds``
+     - Layout of the block with the eight slices merged in, the south row
+       mirrored.
+     -
+   * - ``l1d/l1d.lef``
+     - Abstract of the block: outline, 2,000 signal pins where the routed
+       block has them, ``VDD`` and ``VSS`` as the M8 and M9 straps, and
+       obstructions. M1, M2, M8 and M9 are covered whole. M3 to M7 are
+       covered but for a 1 um band at each edge, where the drawn shapes are
+       given (each pin's own wires as part of the pin, slots in the
+       obstruction where a pin wire runs on past the band), and but for a
+       0.096 um slot on each reserved track (section Routing over the
+       block).
+     -
+   * - ``l1d/l1d_slow.lib``, ``l1d_typical.lib``, ``l1d_fast.lib``
+     - Timing model of the block at its ports, each corner written in a
+       session of its own from ``constraints/l1d_views.sdc``, which sets no
+       driving cell. Its clock pins carry the insertion delay.
+     - SS, TT, FF
+   * - ``l1d/l1d.v``
+     - Routed netlist with the scan chains stitched.
+     -
+   * - ``l1d/l1d.spef``
+     - Parasitics of the routed block from the router's extraction.
+     - one set of RC rules, as sign-off uses
+   * - ``l1d/l1d_func.sdc``, ``l1d_shift.sdc``
+     - Constraints resolved on the routed netlist at SS: clocks, port
+       budgets as numbers, drivers, loads, derates and exceptions.
+     - ``func``, ``shift``
+   * - ``l1d/bumps.csv``
+     - Bump centres of each rail and the pad size, written by
+       ``signoff/bump_sources.py --bumps``.
+     -
+   * - ``l1d/clock_figures.txt``
+     - Clock entry points, latencies and the skew at the port registers.
+     - SS, TT, FF
+   * - ``l1d/rule_check.txt``
+     - Manufacturability rule check of the routed block.
+     -
+   * - ``l1d/abstract_check.txt``, ``model_check_*.txt``, ``sdc_check.txt``
+     - The abstract read back, the timing model against the routed
+       netlist, and the resolved SDC against the original, written by
+       ``make handoff-checks``, which ``make signoff`` runs among the own
+       checks.
+     - SS, TT, FF
+   * - ``l1d_slice/l1d_slice.gds``
+     - Routed layout of the slice.
+     -
+   * - ``l1d_slice/l1d_slice.lef``
+     - Abstract of the slice, M1 to M6 covered but for the 1 um band at its
+       pin edge.
+     -
+   * - ``l1d_slice/l1d_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model of the slice, one corner a session.
+     - SS, TT, FF
+   * - ``l1d_slice/l1d_slice.v``, ``l1d_slice.spef``
+     - Routed netlist and its parasitics.
+     - one set of RC rules
+   * - ``l1d_slice/l1d_slice_func.sdc``, ``l1d_slice_shift.sdc``
+     - Constraints of the slice, resolved as the block's.
+     - ``func``, ``shift``
+   * - ``l1d_slice/rule_check.txt``, ``sdc_check.txt``
+     - Rule check of the routed slice, and the resolved SDC against the
+       original.
+     -
+
+The original SDC files, with the written reason of each exception, are
+``constraints/LEVEL_MODE.sdc``. They read the port references from a helper
+of this project's sign-off, and the resolved files hold the numbers that it
+gave on the routed netlists.
 
 
 Clocks
@@ -38,14 +120,47 @@ Clocks
      - 100 MHz
      - AHB slave only, asynchronous to ``clk_core``.
 
-Both clock pins are on M7 on the south edge. The block's insertion delay from
-the ``clk_core`` pin to any register is at most 600 ps, and its skew at most
-100 ps. The routed block measures 489 ps of insertion and 51 ps of skew at SS,
-and 307 ps and 42 ps at FF. The chip's clock tree must balance the block's
-neighbours on ``clk_core`` against that insertion, because the port budgets are
-counted from the clock edge at the pin. The two clocks are asynchronous, and
-each crossing between them inside the block goes through a two-flop
-synchronizer. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
+Both clock pins are on M7 on the south edge, ``clk_core`` at x = 211.200 to
+211.232 um and ``clk_fabric`` at x = 211.712 to 211.744 um, each 0.5 um long
+from the die edge. The trunk rises in the centre channel of the south row to
+the spine. Setup uncertainty is 30 ps and hold uncertainty 8 ps. The two clocks
+are asynchronous, and each crossing between them inside the block goes through
+a two-flop synchronizer.
+
+The figures below are from the timing model sessions of the layout of
+record (``clock_figures.txt``), with no driving cell on the clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Latency from the pin, ps
+     - SS
+     - FF
+   * - ``clk_core`` at the block's 14,480 registers, late
+     - 408.0 to 445.2
+     - 250.4 to 274.4
+   * - ``clk_core`` at the block's registers, early
+     - 356.0 to 387.8
+     - 220.0 to 239.5
+   * - ``clk_core`` at the eight slices' clock pins, late
+     - 254.4 to 261.0
+     - 164.8 to 170.7
+   * - ``clk_fabric`` at its 48 registers, late
+     - 156.8 to 157.8
+     - 105.6 to 106.5
+   * - skew at the port registers: LSU, writeback, L2, AHB
+     - 15.1, 11.3, 27.9, 1.0
+     - 14.4, 5.9, 16.9, 0.9
+
+Inside each slice the clock takes another 162 to 178 ps at SS to its registers
+and macros (Trentonite-L1D specification, section Clocking). Across the
+hierarchy, with the SDC's driving cell on the clock pins, ``make check-clock``
+gives 460.4 ps of insertion and 37.2 ps of skew at SS, and 285.9 ps and
+27.9 ps at FF, against the 600 ps and 100 ps of the specification. The chip's clock tree must balance the block's neighbours on
+``clk_core`` against the latency at the port registers (mean 427.6 ps at SS
+for the LSU lanes), because the port budgets are counted from the clock edge
+at those registers.
 
 
 Resets
@@ -53,8 +168,8 @@ Resets
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted
 asynchronously, alone or together, at any time. Each must be held low for at
-least 20 ns. The block synchronizes each reset into its domain and into
-the other domain where a crossing needs it, so no reset sequencing is needed
+least 20 ns. The block synchronizes each reset into its domain and into the
+other domain where a crossing needs it, so no reset sequencing is needed
 outside.
 
 The L2 neighbour must share ``rst_core_n``, because a transfer outstanding on
@@ -68,7 +183,8 @@ at the ports is given in Trentonite-L1D interface, section Resets.
 Ports and pin edges
 ===================
 
-Each group of ports lies on the edge that faces its neighbour.
+Each group of ports lies on the edge that faces its neighbour. The exact pin
+positions are in ``l1d.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -119,12 +235,12 @@ writeback in each cycle in which ``wb_valid`` is 1.
 
 The LSU and writeback pins lie on the west and east edges within the height
 of the spine (y = 191.776 to 291.584 um), where their queues are placed. The
-816 west pins take 8.2 pins per um of that span. The L2 pins lie on the north
-edge within 110 um of its middle, over the columns of the L2 arbiter and fill
-router, and the AHB, reset and scan pins on the south edge within 150 um of
-its middle. ``clk_core`` and ``clk_fabric`` are at x = 211.216 um and
-211.728 um, in the centre channel of the south row. The exact pin positions
-will be given in the block's LEF.
+448 L2 data pins (``l2_fill_data``, ``l2_req_wdata``, ``l2_req_addr``,
+``l2_req_mask``) are spread evenly over 300 um about the middle of the north
+edge, one each 0.647 um, so that their wires cross the north slice row apart
+from each other. The 17 L2 handshake and id pins lie among them, above the
+L2 arbiter and the fill router. The AHB, reset and scan pins lie on the south
+edge within 150 um of its middle.
 
 
 Routing over the block
@@ -142,9 +258,7 @@ Nets of the compute unit may cross the block on the reserved tracks.
    * - M6
      - horizontal
      - One track in four over each slice row, at y = 0.016 + 0.256 k um in
-       the block's frame (729 tracks a row). Each slice reserves
-       y = 0.016 + 0.256 k um in its own frame, and both rows put these on the
-       same top tracks.
+       the block's frame (729 tracks a row, 1,458 in all).
    * - M7
      - vertical
      - One track in four over the whole block, at x = 0.208 + 0.256 k um
@@ -153,38 +267,17 @@ Nets of the compute unit may cross the block on the reserved tracks.
      - horizontal, vertical
      - None. They carry the block's supply mesh.
 
-The top keeps the same M6 tracks free across the channels and the west and
-east margins of each row by routing obstructions, so a net can cross a whole
-slice row on M6. The spine between the rows has no reserved M6 tracks. The
-rule check counts 0 shapes on the slice's reserved M6 tracks and 0 on the
-top's reserved M7 tracks. It does not count the top's M6 shapes in the
-channels and margins, so those have not been checked on the routed top.
+The block's abstract leaves each of these tracks open as a slot of 0.096 um,
+the track and the minimum spacing on each side, and the abstract check finds
+no shape of the block in any slot. A chip router that reads ``l1d.lef``
+therefore keeps chip nets over the block on the reserved tracks without
+blockages of its own. The routed block has no shape on the reserved tracks
+(rule check, 0 shapes on the slices' M6 tracks and 0 on the block's M7
+tracks). The spine between the rows has no reserved M6 tracks.
 
-Integration hazards
--------------------
-
-The routing obstructions that keep the reserved tracks free during routing
-are deleted by the flow's final stage (the slice's final report reads
-"Deleted 729 routing obstructions", and the routed block holds none on M7).
-The routed shapes still leave the tracks empty. The slice's abstract is
-written from the routed database with every occupied layer covered, however,
-so its obstruction covers M6 over the slice, from 1 um above its pin edge, and
-shows no free track. The
-block's abstract, written in the same way, would cover M6 and M7 whole as
-well. A chip router that reads such an abstract cannot use the reserved
-tracks at all.
-
-A chip net that crosses a slice must therefore be given the reserved tracks by
-the integrator's own blockage. The abstract's M6 obstruction over each slice,
-and its M7 obstruction over the block, are replaced by routing blockages that
-cover every track but the reserved ones listed above, each reserved track
-left open for its 0.032 um width. Chip nets over the block are then held to
-the reserved tracks, and the chip's routed database should show no chip shape
-over the block off them.
-
-The slices must stand on the column step of 2.304 um and the south row at the
-track phase given in Trentonite-L1D specification, section Sizes and margins.
-A slice column at x = 7.680 um put each M3 pin 0.012 um off the top's M3
+The slices stand on the column step of 2.304 um and the south row at the track
+phase given in Trentonite-L1D specification, section Sizes and margins. A
+slice column at x = 7.680 um put each M3 pin 0.012 um off the block's M3
 tracks, and the router found no access point for 6,512 pins.
 
 
@@ -192,31 +285,90 @@ Power
 =====
 
 The block has one supply and one ground net, ``VDD`` and ``VSS``, with pins
-on M9. Supply enters from bumps at a 50 um pitch for each rail, and the
-block's power sources are the strap areas under the bump pads, so the chip's
-bump map must place bumps of both rails at that pitch over the block
-(positions planned). Each slice has its supply pins on M6, as groups of three
-minimum-width wires on the three free tracks of each group of four, and the
-top's M7 straps are drawn on the free tracks in the same way, so no wide wire
-runs beside a reserved track.
+on the M8 and M9 straps. Supply enters on M9 from bumps at a 50 um pitch for
+each rail, VDD at (25 + 50 i, 25 + 50 j) um and VSS at (50 + 50 i, 50 + 50 j)
+um, 80 VDD and 72 VSS bumps over the block (``bumps.csv``). Each bump is taken
+as a 16 um pad that lies wholly on the die. The pad size is this design's
+assumption, since the specification gives only the pitch. The drop analysis
+feeds each rail at points on its M9 straps under each pad, four along each
+strap (``signoff/bump_sources.py``).
 
-The static drop limit is 3% per rail inside the block, measured from its bumps,
-shared as 0.75% in each slice and 2.25% at the top. Any drop ahead of the bumps
-belongs to the chip. For IR analysis each of the 32 data macros counts 4 mW and
-each of the 32 tag macros 1 mW at 1 GHz, 160 mW in all. Each slice measures a
-static drop of 0.599% against its 0.75% share, and draws 46.07 mW on the
-workload run at TT, 42.69 mW of it in the macros (an estimate on the
-typical-only macro views). The drop analysis counts the macros with these
-Liberty figures, above the 20 mW a slice given here. The top adds 0.543% on
-VDD and 0.863% on VSS from the bump points, 1.139% and 1.462% for both levels
-together, and the whole block draws 381.5 mW on the workload run at TT.
+The static drop limit is 3% per rail inside the block, measured from its
+bumps, shared as 0.75% in each slice and 2.25% at the top. Any drop ahead of
+the bumps belongs to the chip.
 
-The slice's abstract gives each M6 supply pin wire as abutting segments, one
-for each via to the slice's own M5 straps, with the via at the segment's
-middle. A drop analysis that feeds a pin shape's current at its centre then
-sees the current where the slice draws it. A whole wire as one shape put each
-slice's 46 mW into the middle of its minimum-width wires and read 3.86% at the
-top.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - SRAM power counted by the drop analysis
+     - Drop, VDD and VSS
+   * - ``l1d_slice``
+     - each macro's Liberty power on the workload (22.70 mW for the slice's
+       eight macros), plus the specification's 4 mW for each 256x128 macro
+       and 1 mW for each 32x46 macro (20 mW), 42.70 mW in all
+     - 0.596%, 0.599%
+   * - ``l1d``
+     - each slice as one block at its own run's power, 46.13 mW, which holds
+       the 42.70 mW above
+     - 0.534%, 0.760%
+   * - both levels, summed
+     - the two rows above
+     - 1.130%, 1.359%
+
+Both analyses count the specification's SRAM figures on top of the SRAM
+models' own Liberty power, so the macros draw about twice what the
+specification gives (est., typical-only models).
+
+The power at 1 GHz on the sustained workload (bench run ``workload``), at TT in
+``func``, from the whole sign-off runs of the slice and of the top, in mW. The
+cell columns leave the macros out, and the slice's macro column holds the
+SRAMs' Liberty power (22.700 mW) and the specification's figures (20 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Internal
+     - Switching
+     - Leakage
+     - Clock (of these)
+     - Macro
+     - Total
+   * - ``l1d_slice``, one
+     - 1.894
+     - 1.530
+     - 0.006
+     - 1.003
+     - 42.700
+     - 46.129
+   * - ``l1d``, its own cells
+     - 6.427
+     - 6.147
+     - 0.034
+     - 3.182
+     - 369.036 (the slices)
+     - 381.643
+   * - whole block
+     - 21.579
+     - 18.387
+     - 0.082
+     - 11.206
+     - 341.600 (the SRAMs)
+     - 381.643
+
+The top counts each slice as one macro at its own run's power, so its total
+is the whole block's. Glitch power is left out, since the activity comes from
+a run without cell delays.
+
+The slice has its supply pins on M6, as groups of three minimum-width wires on
+the three free tracks of each group of four, and the top's M7 straps are drawn
+the same way, so no wide wire runs beside a reserved track. The slice's
+abstract gives each M6 supply pin wire as abutting segments, one for each via
+to the slice's own M5 straps, with the via at the segment's middle, so that a
+drop analysis that feeds a pin shape's current at its centre sees the current
+where the slice draws it.
 
 
 Scan
@@ -237,7 +389,7 @@ ends of chain n.
      - 1,392, 1,390, 1,390, 1,389
    * - 32 to 38
      - the top's ``clk_core`` registers
-     - 2,041, 2,039, then 2,040 each
+     - 2,066 to 2,070
    * - 39
      - the top's ``clk_fabric`` registers
      - 48
@@ -245,100 +397,48 @@ ends of chain n.
 In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1, and the scan ports
 have a 2.0 ns budget outside the block. Chain 39 is timed on ``clk_fabric``
 and the other chains on ``clk_core``. Every chain ends on a register that
-reset sets, so ``scan_out`` is known after reset in ``func``. ``scan_en`` is also the test enable of
-each clock gate, so it must be held at 0 in ``func``.
+reset sets, so ``scan_out`` is known after reset in ``func``. ``scan_en`` is
+also the test enable of each clock gate, so it must be held at 0 in ``func``.
 
 
-Delivered views
-===============
+Timing model
+============
 
-The slice's views are delivered to the top's build, which places the slice
-eight times.
+The model check compares, for each port group, the model's setup and hold and
+its clock-to-output times with the routed netlist and its parasitics at the
+same corner, under the same loads and derates, and allows 5 ps, under the 8 ps
+of hold uncertainty. On the layout of record every figure agrees within
+1.1 ps but the hold of ``l2_req_ready``, for which the model asks 5.2 ps more
+than the netlist at SS, 3.4 ps at TT and 2.7 ps at FF. The ready drives the
+output register's select across the L2 payload, and the cause of the
+difference in the model's tables was not traced. The check fails at SS on that
+figure, which stands as a listed miss. The model is pessimistic there: it asks the chip to
+hold the ready longer than the block needs, so it hides no hold miss.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 54 16 14
-
-   * - View
-     - Content
-     - Corners, modes
-     - Status
-   * - GDS
-     - Routed layout of the slice, merged into the top's GDS.
-     -
-     - delivered
-   * - LEF
-     - Abstract with outline, pins, supply pins and obstructions covering
-       M1 to M6 whole (section Integration hazards), but for a 1 um band at
-       the pin edge, where M3 to M5 give the drawn shapes: each pin's own
-       wires as part of the pin, the others as obstruction.
-     -
-     - delivered
-   * - Liberty
-     - Timing model of the slice at its ports.
-     - slow, typical, fast
-     - delivered
-   * - netlist
-     - Routed Verilog netlist with the four scan chains stitched.
-     -
-     - delivered
-   * - SPEF
-     - Parasitics extracted from the routed slice.
-     -
-     - delivered
-   * - SDC
-     - Clock, port budgets and exceptions of the slice.
-     - ``func``, ``shift``
-     - delivered
-
-The top's GDS, netlist, SPEF and SDC are written by the flow and signed off.
-Its abstract LEF and Liberty model have not been written.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 54 16 14
-
-   * - View
-     - Content
-     - Corners, modes
-     - Status
-   * - GDS
-     - Layout of the top with the eight slices merged in.
-     -
-     - delivered
-   * - LEF
-     - Outline, pins, supply pins and obstructions, with the reserved tracks
-       left open.
-     -
-     - planned
-   * - Liberty
-     - Timing model of the block at its ports.
-     - SS, TT, FF
-     - planned
-   * - netlist
-     - Routed Verilog netlist with the scan chains stitched.
-     -
-     - delivered
-   * - SPEF
-     - Parasitics extracted from the routed block.
-     - one set of RC rules
-     - delivered
-   * - SDC
-     - Clocks, port budgets and exceptions, each exception with its reason.
-     - ``func``, ``shift``
-     - delivered
-
-The repository's build produces the views of both levels from a clean
-checkout. Rebuilding the slice from synthesis gave the same netlist and DEF,
-and rebuilding the top at another thread count gave the same netlist, DEF and
-parasitics.
+The model's setup and hold include the 5% on-chip variation derates. Its
+clock-to-output times do not, so the chip's timing must apply the same 5%
+cell and net derates to the model's arcs. The model leaves out the exceptions
+between the two clocks, which the SDC gives as ``set_max_delay`` bounds, so
+it is tighter there than the block.
 
 
-Not yet delivered
-=================
+Known limits
+============
 
-The following items are not yet in place:
-
-* the top's abstract with the reserved tracks left open, and its Liberty
-  model,
-* the bump positions.
+* The SRAM models have a typical corner only. The slow and fast corners
+  derate their arcs by 10%, and their power is an estimate.
+* The hand-off SPEF is the router's extraction, which reads about 8% more
+  capacitance in all than the sign-off's extraction of the same layout.
+* The resolved SDC files hold no comments. The reason of each exception is in
+  ``constraints/``.
+* The abstract check judges signal pins against the obstructions with the
+  minimum spacing of each layer, not the wide-metal rules, and does not judge
+  the supply pins, which lie under the M8 and M9 obstructions by design. The
+  block's abstract has not been read by a chip-level router.
+* A probe of the slice's abstract with the same pin-edge test found 71 pin
+  shapes within minimum spacing of the cut-back obstruction at the band's
+  inner side (for example ``fill_data[131]`` on M3 and M4). The block routes
+  clean to the slices, so this concerns only a router that reads the slice's
+  abstract with a stricter view of the band.
+* The wires across the slice rows were judged for slew at SS. No crosstalk
+  delay or noise analysis was run.

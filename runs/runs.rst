@@ -172,3 +172,43 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 0
      - 9,984
      - ECO stage, SIGNOFF PASS
+   * - l1d
+     - r1
+     - routed
+     - +1.9 (staged)
+     - 0
+     - +10.9
+     - 566
+     - 0
+     - -
+     - channels closed below M7; ready as the payload's data select
+   * - l1d
+     - r2
+     - routed
+     - -15.6 (staged)
+     - -203.4
+     - +9.5
+     - -
+     - 0
+     - -
+     - L2 pins spread over 300 um: slew met, ready pin 80 um from the arbiter
+   * - l1d
+     - r3
+     - routed
+     - -4.0 (staged)
+     - -7.3
+     - +4.9
+     - 573
+     - 0
+     - -
+     - L2 skid register, handshake pins kept in place
+   * - l1d
+     - r5
+     - sign-off
+     - +36.1 (sign-off)
+     - 0
+     - +6.9
+     - 573
+     - 0
+     - 9,768
+     - ECO stage with setup sizing and 18 ps of hold, layout of record
