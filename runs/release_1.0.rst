@@ -115,6 +115,8 @@ it is.
 Not run
 =======
 
-CI (``make ci``) was not part of the release run. The sign-off's DRC ran on the windows that the
-command draws, not on the whole die.
+CI was not part of the release run. ``make ci`` passed afterwards in another clean clone of commit
+``09198ee`` (documents only after the release), with an empty build folder and an empty ``HOME``, in
+9 minutes 21 s; the package installation of ``.ci/run`` was not run there. The sign-off's DRC ran on
+the windows that the command draws, not on the whole die.
 
