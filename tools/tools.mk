@@ -33,6 +33,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(LEVEL_BUILD)/flow \
   OPENROAD_EXE=$(LAYPNR) \
   CLOCK_TRUNK_TCL=$(PROJECT_ROOT)/tools/clock_trunk_layers.tcl \
+  HOLD_REPAIR_TCL=$(PROJECT_ROOT)/tools/hold_repair.tcl \
   SYNTH_NETLIST_FILES=$(LEVEL_NETLIST) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \

@@ -33,6 +33,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(TOP_BUILD)/flow \
   OPENROAD_EXE=$(LAYPNR) \
   CLOCK_TRUNK_TCL=$(PROJECT_ROOT)/tools/clock_trunk_layers.tcl \
+  HOLD_REPAIR_TCL=$(PROJECT_ROOT)/tools/hold_repair.tcl \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
   L1D_SLICE_VIEWS=$(SLICE_VIEWS) \
   L1D_SLICE_LIB=$(SLICE_LIB) \
