@@ -102,6 +102,27 @@ own-checks:
 	done; \
 	exit $$status
 
+# the earliest arrival of each slice input group on the routed top, against the mean clock arrival at the
+# slice's registers, from which the slice's minimum input delays are derived (constraints/l1d_slice_budgets.rst)
+.PHONY: slice-input-arrivals
+ARRIVALS = build/checks/arrivals
+ARRIVAL_SIGNOFF ?= build/signoff
+slice-input-arrivals:
+	mkdir -p $(ARRIVALS)
+	for mode in func shift; do for corner in FF SS; do \
+	  ARRIVAL_MODE=$$mode ARRIVAL_CORNER=$$corner FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	    ARRIVAL_SLICE_NETLIST=$(ARRIVAL_SIGNOFF)/l1d_slice.full/layout/final.v ARRIVAL_TOP_NETLIST=$(ARRIVAL_SIGNOFF)/l1d.full/layout/final.v \
+	    ARRIVAL_SLICE_SPEF=$(ARRIVAL_SIGNOFF)/l1d_slice.full/parasitics/$$corner.spef \
+	    ARRIVAL_TOP_SPEF=$(ARRIVAL_SIGNOFF)/l1d.full/parasitics/$$corner.spef ARRIVAL_SDC=constraints/l1d_$$mode.sdc \
+	    ARRIVAL_REPORT=$(ARRIVALS)/$${mode}_$$corner.txt sta -no_init -no_splash -threads 2 -exit \
+	    flow/scripts/slice_input_arrivals.tcl > $(ARRIVALS)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	for mode in func shift; do for corner in FF SS; do test -s $(ARRIVALS)/$${mode}_$$corner.txt || exit 1; done; done
+	cat $(ARRIVALS)/*_[FS][FS].txt | awk '$$5 != "none" { key = $$1 " " $$2 " " $$4; \
+	  if (!(key in low) || $$5 < low[key]) { low[key] = $$5; at[key] = $$6 } } \
+	  END { for (key in low) print key, low[key], at[key] }' | sort > $(ARRIVALS)/earliest.txt
+	cat $(ARRIVALS)/earliest.txt
+
 # hand-off views of both levels from their routed databases; the top's views are written beside the
 # slice's, and handoff-checks, one of the own checks, judges them
 .PHONY: handoff

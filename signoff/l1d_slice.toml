@@ -32,13 +32,31 @@ reason = "scan flops are swapped in and chains stitched by the layout flow after
 [[timing.port]]
 name = ["req_valid", "req_op", "req_addr*", "req_wdata*", "req_mask*", "req_port*", "req_tag*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.020, 0.45]
 against = "mean"
 
 [[timing.port]]
-name = ["rsp_credit", "mreq_credit", "fill_valid", "fill_id*", "fill_data*", "epoch_current*", "sweep_start", "sweep_half", "cfg_enable", "rst_n", "scan_in*", "scan_en"]
+name = ["rsp_credit", "mreq_credit", "cfg_enable", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [0.035, 0.30]
+against = "mean"
+
+[[timing.port]]
+name = ["fill_valid", "fill_id*", "fill_data*"]
+modes = ["func"]
+input_ns = [0.050, 0.30]
+against = "mean"
+
+[[timing.port]]
+name = ["epoch_current*", "sweep_start", "sweep_half"]
+modes = ["func"]
+input_ns = [0.045, 0.30]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.075, 0.30]
 against = "mean"
 
 [[timing.port]]
@@ -48,9 +66,38 @@ output_ns = [0.0, 0.50]
 against = "mean"
 
 [[timing.port]]
-name = ["*"]
+name = ["req_valid", "req_op", "req_addr*", "req_wdata*", "req_mask*", "req_port*", "req_tag*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.020, 2.0]
+against = "mean"
+
+[[timing.port]]
+name = ["rsp_credit", "mreq_credit", "cfg_enable", "rst_n"]
+modes = ["shift"]
+input_ns = [0.035, 2.0]
+against = "mean"
+
+[[timing.port]]
+name = ["fill_valid", "fill_id*", "fill_data*"]
+modes = ["shift"]
+input_ns = [0.050, 2.0]
+against = "mean"
+
+[[timing.port]]
+name = ["epoch_current*", "sweep_start", "sweep_half"]
+modes = ["shift"]
+input_ns = [0.045, 2.0]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.075, 2.0]
+against = "mean"
+
+[[timing.port]]
+name = ["req_credit", "rsp_*", "mreq_*", "fill_credit", "sweep_done", "evt_*", "scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 2.0]
 against = "mean"
 

@@ -66,9 +66,13 @@ export PRE_CTS_TCL = $(SLICE_HOOKS)/cell_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_HOOKS)/slice_post_cts.tcl
 export SLICE_SDC = $(SDC_FILE)
-# hold inside the slice reads 4 to 6 ps worse in flat timing of the whole cache than alone, and
-# extraction moves it a few ps more
-export HOLD_SLACK_MARGIN = 15
+# on the layout of release 1.0, sign-off's extraction read the hold of the scan links up to 7.1 ps under
+# the placement estimate, and flat timing of the whole cache read the slice's hold 1.3 ps under the slice
+# alone. the last hold repair runs on global routes, which come closer to sign-off than placement does.
+export HOLD_SLACK_MARGIN = 8
+# setup repair aims past the release's +91 ps at sign-off, so that the recovered hold buffers cost no
+# setup slack
+export SETUP_SLACK_MARGIN = 100
 
 # routing
 export MIN_ROUTING_LAYER = M2

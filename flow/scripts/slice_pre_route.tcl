@@ -10,3 +10,4 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 
 source $::env(CLOCK_TRUNK_TCL)
+source $::env(HOLD_REPAIR_TCL)

@@ -59,6 +59,7 @@ foreach row_low [array names row_boxes] {
 puts "l1d: $closed channels and strips beside the slice rows closed below M7"
 
 source $::env(CLOCK_TRUNK_TCL)
+source $::env(HOLD_REPAIR_TCL)
 
 
 # wires across a slice row
