@@ -35,7 +35,9 @@ check-faults:
 
 # the top's abstract read back: its pins on their edges, supply pins on the straps, every reserved
 # track open and no obstruction within the spacing of a signal pin's shape, and the same check refusing
-# an obstruction planted on a reserved track of each layer or beside a pin
+# an obstruction planted on a reserved track of each layer or beside a pin. the slice's abstract is read
+# back beside its routed layout: every signal pin shape clear of the obstruction by the layer's spacing,
+# wide-metal and end-of-line rules, each pin on the edge and no drawn shape left open outside its pin.
 CHECK_TOP_VIEWS ?= build/l1d/abstract
 CHECK_SLICE_LEF ?= build/l1d_slice/abstract/l1d_slice.lef
 CHECK_SLICE_VIEWS ?= build/l1d_slice/abstract
@@ -45,11 +47,16 @@ CHECK_WORK ?= build/checks
 .PHONY: check-abstract-l1d check-abstract-fault check-model-l1d check-model-fault
 
 check-abstract-l1d:
-	set -o pipefail; LEF=$(CHECK_TOP_VIEWS)/l1d.lef DEF=$(CHECK_TOP_DEF) SLICE_LEF=$(CHECK_SLICE_LEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
-	  openroad -exit -no_init -threads 2 checks/abstract_check.tcl | grep -E '^(PASS|FAIL|ABSTRACT)'
+	set -o pipefail; status=0; \
+	LEF=$(CHECK_TOP_VIEWS)/l1d.lef DEF=$(CHECK_TOP_DEF) SLICE_LEF=$(CHECK_SLICE_LEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  openroad -exit -no_init -threads 2 checks/abstract_check.tcl | grep -E '^(PASS|FAIL|ABSTRACT)' || status=1; \
+	SLICE_LEF=$(CHECK_SLICE_LEF) SLICE_DEF=$(CHECK_SLICE_DEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  openroad -exit -no_init -threads 2 checks/slice_abstract_check.tcl | grep -E '^(PASS|FAIL|SLICE ABSTRACT|Error)' || status=1; \
+	exit $$status
 
 # an M7 obstruction on the track at x = 0.208 + 0.256 * 100 um, an M6 one over slice 0 on the track at
-# y = 0.016 + 0.256 * 1200 um, and an M5 one 0.012 um beside the pin l2_req_valid, within the spacing
+# y = 0.016 + 0.256 * 1200 um, an M5 one 0.012 um beside the pin l2_req_valid, within the spacing, and
+# in the slice's abstract an M3 one 0.010 um beside the band wire of the pin fill_data[132]
 check-abstract-fault:
 	mkdir -p $(CHECK_WORK)/abstract_fault
 	status=0; \
@@ -82,6 +89,20 @@ check-abstract-fault:
 	  echo "ABSTRACT FAULT PASS: the check refused an M5 obstruction at ($$rect) beside the pin l2_req_valid"; \
 	else \
 	  echo "ABSTRACT FAULT FAIL: the check missed an M5 obstruction at ($$rect) beside the pin l2_req_valid (exit $$code)"; status=1; \
+	fi; \
+	rect=$$(awk '$$1 == "PIN" && $$2 == "fill_data[132]" { pin = 1 } pin && $$1 == "LAYER" { layer = $$2 } \
+	  pin && layer == "M3" && $$1 == "RECT" && $$5 - $$3 > 0.5 { printf "%.3f %.3f %.3f %.3f", $$4 + 0.010, ($$3 + $$5) / 2 - 0.05, $$4 + 0.028, ($$3 + $$5) / 2 + 0.05; exit } \
+	  pin && $$1 == "END" { exit }' $(CHECK_SLICE_LEF)); \
+	awk -v rect="$$rect" '{ print } $$1 == "OBS" { print "    LAYER M3 ;"; print "     RECT  " rect " ;" }' \
+	  $(CHECK_SLICE_LEF) > $(CHECK_WORK)/abstract_fault/l1d_slice.lef; \
+	SLICE_LEF=$(CHECK_WORK)/abstract_fault/l1d_slice.lef SLICE_DEF=$(CHECK_SLICE_DEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  openroad -exit -no_init -threads 2 checks/slice_abstract_check.tcl > $(CHECK_WORK)/abstract_fault/slice_pin.log 2>&1; \
+	code=$$?; \
+	if [ -n "$$rect" ] && [ $$code -eq 1 ] && grep -q "^FAIL slice_pin_spacing: 1 of" $(CHECK_WORK)/abstract_fault/slice_pin.log && \
+	   [ "$$(grep -c '^FAIL' $(CHECK_WORK)/abstract_fault/slice_pin.log)" = 1 ]; then \
+	  echo "ABSTRACT FAULT PASS: the slice check refused an M3 obstruction at ($$rect) beside the pin fill_data[132]"; \
+	else \
+	  echo "ABSTRACT FAULT FAIL: the slice check missed an M3 obstruction at ($$rect) beside the pin fill_data[132] (exit $$code)"; status=1; \
 	fi; \
 	exit $$status
 
