@@ -107,15 +107,17 @@ final: finish
 # alone is written from the routed database by the abstract target, to another file with LEVEL_LEF and
 # LEVEL_LEF_LOGS.
 VIEW_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_views.sdc
-VIEW_CORNERS = slow typical fast
+VIEW_CORNERS = slow:SS typical:TT fast:FF
 LEVEL_LEF ?= $(LEVEL_BUILD)/abstract/$(LEVEL).lef
 LEVEL_LEF_LOGS ?=
 handoff: final
 	mkdir -p $(LEVEL_BUILD)/abstract
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk LEVEL=$(LEVEL) abstract
-	for corner in $(VIEW_CORNERS); do \
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk LEVEL=$(LEVEL) abstract spef
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%:*}; \
 	  $(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_timing_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEW_STAGE=$(FINAL_STAGE) \
+	    VIEW_SPEF=$(LEVEL_SPEF_DIR)/$(LEVEL)_$${pair#*:}.spef VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/view_timing.tcl \
 	    VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib > /dev/null || exit 1; \
 	  test -s $(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib || exit 1; \
 	done
@@ -124,6 +126,21 @@ abstract:
 	mkdir -p $(dir $(LEVEL_LEF))
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=handoff_lef \
 	  VIEW_STAGE=$(FINAL_STAGE) VIEW_LEF=$(abspath $(LEVEL_LEF)) $(if $(LEVEL_LEF_LOGS),LOG_DIR=$(abspath $(LEVEL_LEF_LOGS))) > /dev/null
+
+# hand-off parasitics of the routed level, one file a kit corner, extracted from the final DEF by
+# OpenRCX with the platform's rules, as sign-off extracts them
+LEVEL_SPEF_DIR = $(LEVEL_BUILD)/spef
+LEVEL_SPEFS = $(foreach corner,SS TT FF,$(LEVEL_SPEF_DIR)/$(LEVEL)_$(corner).spef)
+LEVEL_MACRO_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+.PHONY: spef
+spef: $(LEVEL_SPEFS)
+
+$(LEVEL_SPEFS) &: $(LEVEL_FINAL)/$(LEVEL).def $(PROJECT_ROOT)/flow/scripts/handoff_spef.tcl
+	mkdir -p $(LEVEL_SPEF_DIR)
+	LEVEL=$(LEVEL) DEF=$< MACRO_LEFS='$(LEVEL_MACRO_LEFS)' OUTPUTS='$(LEVEL_SPEFS)' FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(PROJECT_ROOT)/flow/scripts/handoff_spef.tcl \
+	  > $(LEVEL_SPEF_DIR)/spef.log 2>&1 || (tail -20 $(LEVEL_SPEF_DIR)/spef.log; exit 1)
+	grep '^$(LEVEL) hand-off parasitics: ' $(LEVEL_SPEF_DIR)/spef.log
 
 # worst paths at the slow corner with placement parasitics
 timing:
@@ -150,3 +167,14 @@ routed-picture:
 	mkdir -p $(LEVEL_BUILD)/reports
 	QT_QPA_PLATFORM=offscreen DEF=$(LEVEL_FINAL)/$(LEVEL).def IMAGE=$(LEVEL_BUILD)/reports/$(LEVEL)_routed.png \
 	  $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/flow/scripts/layout_picture.tcl > $(LEVEL_BUILD)/reports/routed_picture.log 2>&1
+
+# cells by origin and stage, hold buffers by the check that needs them with its budget at the fast
+# corner, and the sign-off's power by those classes. CELLS_POWER= leaves the power out.
+.PHONY: cell-breakdown
+CELLS_POWER ?= $(PROJECT_ROOT)/build/signoff/$(LEVEL).full/power/instances.tsv
+cell-breakdown:
+	OPENROAD_EXE=$(LAYPNR) python3 $(PROJECT_ROOT)/flow/scripts/cell_breakdown.py --level $(LEVEL) \
+	  --flow $(LEVEL_BUILD)/flow --def-file $(LEVEL_FINAL)/$(LEVEL).def --spef $(LEVEL_FINAL)/$(LEVEL).spef \
+	  --out $(LEVEL_BUILD)/reports/cells
+	$(if $(CELLS_POWER),python3 $(PROJECT_ROOT)/flow/scripts/cell_power.py \
+	  --level $(LEVEL) $(LEVEL_BUILD)/reports/cells/cells.tsv $(CELLS_POWER) --out $(LEVEL_BUILD)/reports/cells/power.txt)

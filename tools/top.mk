@@ -99,8 +99,8 @@ final: finish
 # a session of its own
 TOP_VIEWS ?= $(TOP_BUILD)/abstract
 TOP_VIEW_SDC = $(PROJECT_ROOT)/constraints/l1d_views.sdc
-TOP_VIEW_CORNERS = slow typical fast
-TOP_VIEW_FLOW = $(FLOW) run LOG_DIR=$(TOP_VIEWS)/logs VIEW_STAGE=6_final
+TOP_VIEW_CORNERS = slow:SS typical:TT fast:FF
+TOP_VIEW_FLOW = $(FLOW) run LOG_DIR=$(TOP_VIEWS)/logs VIEW_STAGE=6_final VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/view_timing.tcl
 handoff: final
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/top.mk views
 
@@ -110,14 +110,31 @@ abstract:
 	  VIEW_LEF=$(TOP_VIEWS)/l1d.lef > /dev/null
 	grep '^l1d abstract: ' $(TOP_VIEWS)/logs/handoff_lef.log
 
-views: abstract
-	for corner in $(TOP_VIEW_CORNERS); do \
+views: abstract spef
+	for pair in $(TOP_VIEW_CORNERS); do \
+	  corner=$${pair%:*}; \
 	  rm -f $(TOP_VIEWS)/l1d_$$corner.lib $(TOP_VIEWS)/clock_$$corner.txt; \
 	  $(TOP_VIEW_FLOW) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_timing_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	    CORNERS=$$corner TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' VIEW_SDC=$(TOP_VIEW_SDC) \
+	    CORNERS=$$corner TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_SPEF_DIR)/l1d_$${pair#*:}.spef \
 	    VIEW_LIB=$(TOP_VIEWS)/l1d_$$corner.lib VIEW_FIGURES=$(TOP_VIEWS)/clock_$$corner.txt > /dev/null || exit 1; \
 	  test -s $(TOP_VIEWS)/l1d_$$corner.lib && grep -q '^port_registers ahb' $(TOP_VIEWS)/clock_$$corner.txt || exit 1; \
 	done
+
+# hand-off parasitics of the routed top, one file a kit corner, extracted from the final DEF by OpenRCX
+# with the platform's rules, as sign-off extracts them
+TOP_SPEF_DIR = $(TOP_BUILD)/spef
+TOP_SPEFS = $(foreach corner,SS TT FF,$(TOP_SPEF_DIR)/l1d_$(corner).spef)
+TOP_MACRO_LEFS = $(SLICE_VIEWS)/l1d_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+.PHONY: spef
+spef: $(TOP_SPEFS)
+
+$(TOP_SPEFS) &: $(TOP_FINAL)/l1d.def $(PROJECT_ROOT)/flow/scripts/handoff_spef.tcl
+	mkdir -p $(TOP_SPEF_DIR)
+	LEVEL=l1d DEF=$< MACRO_LEFS='$(TOP_MACRO_LEFS)' OUTPUTS='$(TOP_SPEFS)' FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(PROJECT_ROOT)/flow/scripts/handoff_spef.tcl \
+	  > $(TOP_SPEF_DIR)/spef.log 2>&1 || (tail -20 $(TOP_SPEF_DIR)/spef.log; exit 1)
+	grep '^l1d hand-off parasitics: ' $(TOP_SPEF_DIR)/spef.log
 
 # nets across the slice rows with their worst slew, on the sign-off's slow extraction of the layout, and
 # the top's cells by origin and stage with its hold buffers by the check that needs them
@@ -129,9 +146,18 @@ crossings:
 	python3 $(PROJECT_ROOT)/flow/scripts/crossing_summary.py $(TOP_BUILD)/reports/crossings.tsv $(TOP_FINAL)/l1d.def \
 	  $(TOP_BUILD)/reports/crossings.txt
 
+# the slice's breakdown runs first, since the whole block's power counts its classes eight times.
+# CELLS_POWER= and SLICE_CELLS_POWER= leave the power out.
+CELLS_POWER ?= $(PROJECT_ROOT)/build/signoff/l1d.full/power/instances.tsv
+SLICE_CELLS_POWER ?= $(PROJECT_ROOT)/build/signoff/l1d_slice.full/power/instances.tsv
+SLICE_CELLS = $(PROJECT_ROOT)/build/l1d_slice/reports/cells/cells.tsv
 cell-breakdown:
-	OPENROAD_EXE=$(LAYPNR) python3 $(PROJECT_ROOT)/flow/scripts/top_cell_breakdown.py --flow $(TOP_BUILD)/flow \
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk LEVEL=l1d_slice cell-breakdown CELLS_POWER=$(SLICE_CELLS_POWER)
+	OPENROAD_EXE=$(LAYPNR) python3 $(PROJECT_ROOT)/flow/scripts/cell_breakdown.py --level l1d --flow $(TOP_BUILD)/flow \
 	  --def-file $(TOP_FINAL)/l1d.def --spef $(TOP_FINAL)/l1d.spef --slice-views $(SLICE_VIEWS) --out $(TOP_BUILD)/reports/cells
+	$(if $(CELLS_POWER),python3 $(PROJECT_ROOT)/flow/scripts/cell_power.py --out $(TOP_BUILD)/reports/cells/power.txt \
+	  --level l1d $(TOP_BUILD)/reports/cells/cells.tsv $(CELLS_POWER) \
+	  $(if $(SLICE_CELLS_POWER),--level l1d_slice $(SLICE_CELLS) $(SLICE_CELLS_POWER)))
 
 # slack by scene, clock arrival and slew, and cell flavors of a stage, at the slow, typical and fast
 # corners, with the shift mode at the fast corner
