@@ -136,7 +136,8 @@ handoff: signoff-layout
 	  REPORT=$(RULE_CHECKS)/rule_check_$$level.txt PENDING=$(RULE_CHECKS)/pending.txt \
 	    $(MAKE) --no-print-directory check-rules-$$level || exit 1; \
 	  cp $(RULE_CHECKS)/rule_check_$$level.txt $(HANDOFF_DIR)/$$level/rule_check.txt || exit 1; \
-	  for kind in gds v spef; do cp build/$$level/final/$$level.$$kind $(HANDOFF_DIR)/$$level/ || exit 1; done; \
+	  for kind in gds v; do cp build/$$level/final/$$level.$$kind $(HANDOFF_DIR)/$$level/ || exit 1; done; \
+	  for corner in SS TT FF; do cp build/$$level/spef/$${level}_$$corner.spef $(HANDOFF_DIR)/$$level/ || exit 1; done; \
 	done
 	cp $(addprefix build/l1d_slice/abstract/l1d_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF_DIR)/l1d_slice/
 	$(MAKE) --no-print-directory handoff-sdc
@@ -148,8 +149,8 @@ handoff: signoff-layout
 	python3 signoff/bump_sources.py --bumps > $(HANDOFF_DIR)/l1d/bumps.csv
 
 # the hand-off views checked: the top's abstract read back, its timing model against the routed netlist
-# and parasitics at each corner, and each resolved SDC against the original. every check runs, and the
-# reports go into the hand-off folders.
+# with the hand-off parasitics of each corner, and each resolved SDC against the original. every check
+# runs, and the reports go into the hand-off folders.
 .PHONY: handoff-checks
 handoff-checks:
 	mkdir -p $(HANDOFF_DIR)/checks
@@ -157,7 +158,7 @@ handoff-checks:
 	set -o pipefail; \
 	$(MAKE) -s --no-print-directory check-abstract-l1d CHECK_TOP_VIEWS=$(HANDOFF_DIR)/l1d > $(HANDOFF_DIR)/l1d/abstract_check.txt || status=1; \
 	$(MAKE) --no-print-directory check-model-l1d CHECK_TOP_VIEWS=$(HANDOFF_DIR)/l1d CHECK_TOP_NETLIST=$(HANDOFF_DIR)/l1d/l1d.v \
-	  CHECK_TOP_SPEF=$(HANDOFF_DIR)/l1d/l1d.spef CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice CHECK_WORK=$(HANDOFF_DIR)/checks || status=1; \
+	  CHECK_TOP_SPEFS=$(HANDOFF_DIR)/l1d CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice CHECK_WORK=$(HANDOFF_DIR)/checks || status=1; \
 	cp $(HANDOFF_DIR)/checks/model_check_*.txt $(HANDOFF_DIR)/l1d/ || status=1; \
 	$(MAKE) --no-print-directory check-sdc CHECK_SDC_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_DIR)/checks \
 	  CHECK_SLICE_VIEWS=$(HANDOFF_DIR)/l1d_slice | tee $(HANDOFF_DIR)/checks/sdc_check.txt || status=1; \
@@ -180,7 +181,7 @@ handoff-sdc:
 	    libs="$$libs $(HANDOFF_DIR)/l1d_slice/l1d_slice_slow.lib"; \
 	  fi; \
 	  for mode in func shift; do \
-	    LEVEL=$$level NETLIST=$(HANDOFF_DIR)/$$level/$$level.v SPEF=$(HANDOFF_DIR)/$$level/$$level.spef \
+	    LEVEL=$$level NETLIST=$(HANDOFF_DIR)/$$level/$$level.v SPEF=$(HANDOFF_DIR)/$$level/$${level}_SS.spef \
 	      SDC=constraints/$${level}_$$mode.sdc MACRO_LEFS="$$lefs" MACRO_LIBS="$$libs" FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
 	      OUTPUT=$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc openroad -no_init -exit -threads 4 flow/scripts/handoff_sdc.tcl \
 	      > $(HANDOFF_DIR)/checks/sdc_$${level}_$$mode.log 2>&1 || { tail -5 $(HANDOFF_DIR)/checks/sdc_$${level}_$$mode.log; exit 1; }; \

@@ -2,6 +2,7 @@ CHECK_SLICE_DEF ?= build/l1d_slice/final/l1d_slice.def
 CHECK_SLICE_SPEF ?= build/l1d_slice/final/l1d_slice.spef
 CHECK_TOP_DEF ?= build/l1d/final/l1d.def
 CHECK_TOP_SPEF ?= build/l1d/final/l1d.spef
+CHECK_TOP_SPEFS ?= build/l1d/spef
 
 .PHONY: check-rules-l1d_slice check-rules-l1d check-shares check-clock check-faults
 
@@ -106,20 +107,22 @@ check-abstract-fault:
 	fi; \
 	exit $$status
 
-# the top's timing model at each corner against the routed netlist with its parasitics, and the check
+# the top's timing model at each corner against the routed netlist with the hand-off parasitics of that
+# corner, and the check
 # refusing a model with one arc moved by 20 ps
 check-model-l1d:
 	status=0; \
-	for corner in slow typical fast; do \
+	for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%:*}; \
 	  python3 checks/model_check.py --corner $$corner --model $(CHECK_TOP_VIEWS)/l1d_$$corner.lib \
-	    --netlist $(CHECK_TOP_NETLIST) --spef $(CHECK_TOP_SPEF) --slice-lib $(CHECK_SLICE_VIEWS)/l1d_slice_$$corner.lib \
+	    --netlist $(CHECK_TOP_NETLIST) --spef $(CHECK_TOP_SPEFS)/l1d_$${pair#*:}.spef --slice-lib $(CHECK_SLICE_VIEWS)/l1d_slice_$$corner.lib \
 	    --work $(CHECK_WORK)/model --report $(CHECK_WORK)/model_check_$$corner.txt || status=1; \
 	done; \
 	exit $$status
 
 check-model-fault:
 	python3 checks/model_check.py --fault --corner fast --model $(CHECK_TOP_VIEWS)/l1d_fast.lib \
-	  --netlist $(CHECK_TOP_NETLIST) --spef $(CHECK_TOP_SPEF) --slice-lib $(CHECK_SLICE_VIEWS)/l1d_slice_fast.lib \
+	  --netlist $(CHECK_TOP_NETLIST) --spef $(CHECK_TOP_SPEFS)/l1d_FF.spef --slice-lib $(CHECK_SLICE_VIEWS)/l1d_slice_fast.lib \
 	  --work $(CHECK_WORK)/model_fault --report $(CHECK_WORK)/model_fault/model_check_fast.txt
 
 # the hand-off's resolved constraints of each level and mode against the originals: both read in fresh
@@ -133,7 +136,7 @@ check-sdc:
 	for level in l1d_slice l1d; do \
 	  for mode in func shift; do \
 	    checks/sdc_check.sh $$level constraints/$${level}_$$mode.sdc $(CHECK_SDC_DIR)/$$level/$${level}_$$mode.sdc \
-	      $(CHECK_SDC_DIR)/$$level/$$level.v $(CHECK_SDC_DIR)/$$level/$$level.spef $(CHECK_WORK)/sdc $(CHECK_SLICE_VIEWS) || status=1; \
+	      $(CHECK_SDC_DIR)/$$level/$$level.v $(CHECK_SDC_DIR)/$$level/$${level}_SS.spef $(CHECK_WORK)/sdc $(CHECK_SLICE_VIEWS) || status=1; \
 	  done; \
 	done; \
 	exit $$status
@@ -151,7 +154,7 @@ check-sdc-fault:
 	    echo "SDC FAULT FAIL: nothing planted for $$fault"; status=1; continue; \
 	  fi; \
 	  checks/sdc_check.sh l1d_slice constraints/l1d_slice_func.sdc $(CHECK_WORK)/sdc_fault/$$fault/l1d_slice_func.sdc \
-	    $(CHECK_SDC_DIR)/l1d_slice/l1d_slice.v $(CHECK_SDC_DIR)/l1d_slice/l1d_slice.spef $(CHECK_WORK)/sdc_fault/$$fault \
+	    $(CHECK_SDC_DIR)/l1d_slice/l1d_slice.v $(CHECK_SDC_DIR)/l1d_slice/l1d_slice_SS.spef $(CHECK_WORK)/sdc_fault/$$fault \
 	    > $(CHECK_WORK)/sdc_fault/$$fault/check.txt; \
 	  code=$$?; \
 	  cat $(CHECK_WORK)/sdc_fault/$$fault/check.txt; \

@@ -44,15 +44,17 @@ Hand-off files
      -
    * - ``l1d/l1d_slow.lib``, ``l1d_typical.lib``, ``l1d_fast.lib``
      - Timing model of the block at its ports, each corner written in a
-       session of its own from ``constraints/l1d_views.sdc``, which sets no
-       driving cell. Its clock pins carry the insertion delay.
+       session of its own from the hand-off parasitics of that corner and
+       ``constraints/l1d_views.sdc``, which sets no driving cell. Its clock
+       pins carry the insertion delay.
      - SS, TT, FF
    * - ``l1d/l1d.v``
      - Routed netlist with the scan chains stitched.
      -
-   * - ``l1d/l1d.spef``
-     - Parasitics of the routed block from the router's extraction.
-     - one set of RC rules, as sign-off uses
+   * - ``l1d/l1d_SS.spef``, ``l1d_TT.spef``, ``l1d_FF.spef``
+     - Parasitics of the routed block, extracted as sign-off extracts them
+       (section Parasitics).
+     - SS, TT, FF
    * - ``l1d/l1d_func.sdc``, ``l1d_shift.sdc``
      - Constraints resolved on the routed netlist at SS: clocks, port
        budgets as numbers, drivers, loads, derates and exceptions.
@@ -82,11 +84,15 @@ Hand-off files
        the layer around each pin shape (section Known limits).
      -
    * - ``l1d_slice/l1d_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing model of the slice, one corner a session.
+     - Timing model of the slice, one corner a session, from the hand-off
+       parasitics of that corner.
      - SS, TT, FF
-   * - ``l1d_slice/l1d_slice.v``, ``l1d_slice.spef``
-     - Routed netlist and its parasitics.
-     - one set of RC rules
+   * - ``l1d_slice/l1d_slice.v``
+     - Routed netlist.
+     -
+   * - ``l1d_slice/l1d_slice_SS.spef``, ``l1d_slice_TT.spef``, ``l1d_slice_FF.spef``
+     - Parasitics of the routed slice, extracted as the block's.
+     - SS, TT, FF
    * - ``l1d_slice/l1d_slice_func.sdc``, ``l1d_slice_shift.sdc``
      - Constraints of the slice, resolved as the block's.
      - ``func``, ``shift``
@@ -402,19 +408,123 @@ reset sets, so ``scan_out`` is known after reset in ``func``. ``scan_en`` is
 also the test enable of each clock gate, so it must be held at 0 in ``func``.
 
 
+Parasitics
+==========
+
+The hand-off parasitics of each level are extracted from its routed DEF by
+OpenRCX (``extract_parasitics`` in OpenROAD) with the platform's rules file
+``rcx_patterns.rules``. The technology LEF gives the cuts no resistance, so
+they take the platform's via values from ``setRC.tcl``: 17.2 ohm on V1 to V3,
+11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7 and 6.3 ohm on V8. This is the
+extraction that sign-off makes. ``make -f tools/top.mk spef`` and
+``make -f tools/tools.mk LEVEL=l1d_slice spef`` run
+``flow/scripts/handoff_spef.tcl`` and write ``build/LEVEL/spef/LEVEL_SS.spef``,
+``LEVEL_TT.spef`` and ``LEVEL_FF.spef``. The rules hold one process corner, so
+the three files carry the same extraction, as sign-off's own files of the three
+corners do. A file is given for each corner so that the chip's timing can name
+one for each. The timing models and the model check read the file of their
+corner.
+
+The router's own extraction (``build/LEVEL/final/LEVEL.spef``) remains the one
+that the flow's timing and repairs read. It reads about 8% more capacitance
+than the sign-off's extraction and is no longer handed off.
+
+``make handoff`` was run on the release 1.0 layouts with these scripts. Each
+file it wrote equals sign-off's file of the same level and corner line for
+line, but for the date line. Total capacitance of the signal nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hand-off SPEF, pF
+     - Sign-off's SPEF, pF
+     - Router's SPEF, pF
+   * - ``l1d``
+     - 233.502
+     - 233.502
+     - 252.486 (+8.1%)
+   * - ``l1d_slice``
+     - 39.130
+     - 39.130
+     - 41.959 (+7.2%)
+
+Worst slack of the block in ``func``, from one sta session for each corner and
+SPEF on ``l1d.v`` with ``l1d_func.sdc`` and the slice's model of the corner,
+in ps. These are figures of the block with its slices as models, not the
+sign-off's own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, hand-off
+     - Setup, sign-off's
+     - Setup, router's
+     - Hold, hand-off
+     - Hold, sign-off's
+     - Hold, router's
+   * - SS
+     - 36.073
+     - 36.073
+     - 25.087
+     - 28.396
+     - 28.396
+     - 25.435
+   * - TT
+     - 130.742
+     - 130.742
+     - 136.475
+     - 18.510
+     - 18.510
+     - 19.762
+   * - FF
+     - 180.669
+     - 180.669
+     - 188.552
+     - 9.605
+     - 9.605
+     - 12.531
+
+
 Timing model
 ============
 
+Each corner's model of either level is written by ``write_timing_model`` in a
+session of its own on the routed database, with the hand-off parasitics of the
+corner. The sessions time every arc by the library tables alone
+(``tools/view_timing.tcl``), as sign-off and the chip's timer do. The router's
+timer otherwise counts the inputs of a gate that are tied to one net as
+switching together and takes a few ps off that gate's delay. In the models of
+release 1.0 this put the hold of ``l2_req_ready`` 5.2 ps above the netlist at
+SS, through an ``AO32x1`` of the L2 arbiter with A2 and A3 on one net, and the
+hold of the slice's ``sweep_start`` 22.6 ps above it.
+
 The model check compares, for each port group, the model's setup and hold and
-its clock-to-output times with the routed netlist and its parasitics at the
-same corner, under the same loads and derates, and allows 5 ps, under the 8 ps
-of hold uncertainty. On the layout of record every figure agrees within
-1.1 ps but the hold of ``l2_req_ready``, for which the model asks 5.2 ps more
-than the netlist at SS, 3.4 ps at TT and 2.7 ps at FF. The ready drives the
-output register's select across the L2 payload, and the cause of the
-difference in the model's tables was not traced. The check fails at SS on that
-figure, which stands as a listed miss. The model is pessimistic there: it asks the chip to
-hold the ready longer than the block needs, so it hides no hold miss.
+its clock-to-output times with the routed netlist and the hand-off parasitics
+of the same corner, under the same loads and derates, and allows 5 ps, under
+the 8 ps of hold uncertainty. ``make handoff-checks`` on the release 1.0
+layouts with these scripts gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference, ps
+     - ``l2_ready`` hold, netlist and model, ps
+     - Result
+   * - SS
+     - +0.94 (``l2_fill_ready`` clock to output, max)
+     - 299.07, 299.01
+     - PASS
+   * - TT
+     - -0.41 (``writeback`` clock to output, min)
+     - 228.45, 228.47
+     - PASS
+   * - FF
+     - +0.64 (``lsu_ready`` clock to output, max)
+     - 187.77, 187.82
+     - PASS
 
 The model's setup and hold include the 5% on-chip variation derates. Its
 clock-to-output times do not, so the chip's timing must apply the same 5%
@@ -428,8 +538,14 @@ Known limits
 
 * The SRAM models have a typical corner only. The slow and fast corners
   derate their arcs by 10%, and their power is an estimate.
-* The hand-off SPEF is the router's extraction, which reads about 8% more
-  capacitance in all than the sign-off's extraction of the same layout.
+* The hand-off of release 1.0 still holds the router's extraction and the
+  timing models written from it before the change of section Timing model.
+* The model check judges the worst figure of each port group, not each port.
+  In the models of release 1.0 the hold of ``l2_fill_valid`` (7.5 ps off at
+  SS) and the setup of ``ahb_hwdata[0]`` (5.8 ps) were not the worst of their
+  groups and passed. A port-by-port comparison of the current models, run once
+  and not among the checks, found each of the 3,724 port figures within 1.3 ps
+  of the netlist at each corner.
 * The resolved SDC files hold no comments. The reason of each exception is in
   ``constraints/``.
 * The abstract check judges signal pins against the obstructions with the

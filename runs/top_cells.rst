@@ -3,8 +3,8 @@ Cells added at the top
 =======================
 
 The top ``l1d`` grew from 30,674 cells at synthesis to 62,024 placed cells at the end of the flow in
-the run of commit 361b96b. ``make -f tools/top.mk cell-breakdown`` (``flow/scripts/top_cell_breakdown.py``
-and ``.tcl``) reads the stage databases of a layout and sorts every cell by the name that the step
+the run of commit 361b96b. ``make -f tools/top.mk cell-breakdown`` (then ``flow/scripts/top_cell_breakdown.py``
+and ``.tcl``, now ``flow/scripts/cell_breakdown.py`` and ``.tcl`` for both levels) reads the stage databases of a layout and sorts every cell by the name that the step
 which made it gives, by the interface that it serves (traced from the net it drives to a port, a slice
 pin or a named register), and each hold buffer by the corner, mode and path group of the check that
 needs it. Fill, decap, tap cells and the eight slices are counted apart.

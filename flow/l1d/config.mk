@@ -90,7 +90,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(L1D_SCRIPTS)/top_post_cts.tcl
 export L1D_FUNC_SDC = $(L1D_ROOT)/constraints/l1d_func.sdc
 export L1D_SHIFT_SDC = $(L1D_ROOT)/constraints/l1d_shift.sdc
-export HOLD_SLACK_MARGIN = 10
+# on the layout of release 1.0, sign-off's extraction read hold up to 8.9 ps under the router's own
+# extraction (lsu input queue registers), 6.4 ps on scan links and 3.7 ps elsewhere, and flat timing read
+# the top's hold no worse than the top alone
+export HOLD_SLACK_MARGIN = 9
 
 # global and detailed routing
 # the repairs keep 10% from the slew and capacitance limits for what extraction adds to long wires
@@ -102,12 +105,11 @@ export CLOCK_TRUNK_BLOCKS = l1d_slice
 # ECO on the routed wires, ahead of the fillers: drivers upsized where a pin's slew at the slow corner
 # is over 0.27 ns (the 0.32 ns limit less the 15% by which sign-off's extraction read spine nets
 # slower than the flow's), cells sized on paths under 25 ps of setup slack, and a buffer ahead of each
-# endpoint whose hold slack is under 18 ps, since sign-off read the lsu input ports' hold about 7 ps
-# under the flow's figure
+# endpoint whose hold slack on the router's extraction is under the 9 ps of the hold margin above
 export PRE_FILLCELL_TCL = $(L1D_SCRIPTS)/top_eco.tcl
 export ECO_SLEW_PS = 270
 export ECO_SETUP_PS = 25
-export ECO_HOLD_PS = 18
+export ECO_HOLD_PS = 9
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # finish

@@ -2,9 +2,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+source $::env(VIEW_TIMING_TCL)
 
-# the port references need the tree's arrivals on extracted wires, so the constraints come after
-read_spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+# the hand-off parasitics of this corner. the port references need the tree's arrivals on extracted
+# wires, so the constraints come after.
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

@@ -1,7 +1,6 @@
-"""Cells of the top by origin and stage, its hold buffers by the check that needs them, the power of
-both levels from their sign-off runs, and the bump positions of the top's supply.
+"""Cells of a level by origin and stage, and its hold buffers by the check that needs them.
 
-The stage databases are read by the router (OPENROAD_EXE) with top_cell_breakdown.tcl, and the hold
+The stage databases are read by the router (OPENROAD_EXE) with cell_breakdown.tcl, and the hold
 paths by OpenROAD's timer on the routed DEF and parasitics, one session for each mode and corner.
 Everything is written under --out, and the tables are printed. Any missing input, failed run or
 unknown cell name stops the script with a non-zero exit.
@@ -13,22 +12,58 @@ import concurrent.futures
 import csv
 import gzip
 import importlib.util
-import json
 import os
 import re
+import statistics
 import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-SCRIPT = os.path.join(ROOT, "flow", "scripts", "top_cell_breakdown.tcl")
-STAGES = ["1_synth", "2_floorplan", "3_3_place_gp", "3_4_place_resized", "3_5_place_dp",
-          "3_6_place_repair_timing", "4_cts", "5_1_grt", "5_2_route", "6_final"]
+SCRIPT = os.path.join(ROOT, "flow", "scripts", "cell_breakdown.tcl")
 SHOWN = {"1_synth": "synth", "2_floorplan": "floorplan", "3_3_place_gp": "global pl.",
          "3_4_place_resized": "resized", "3_5_place_dp": "detailed pl.",
          "3_6_place_repair_timing": "place repair", "4_cts": "clock tree", "5_1_grt": "global rt.",
          "5_2_route": "routed", "6_final": "final"}
-# hold margin of the flow (HOLD_SLACK_MARGIN in flow/l1d/config.mk), in ps
-HOLD_MARGIN = 10.0
+ANALYSES = [("SS", "func"), ("FF", "func"), ("SS", "shift"), ("FF", "shift")]
+
+# the slice's flow leaves scan_en free (SCAN_EN_FREE), so that one scene repairs the functional and
+# the shift paths. its func mode is timed the same way here, and the scan enable paths keep their checks.
+LEVELS = {
+    "l1d": {
+        "stages": ["1_synth", "2_floorplan", "3_3_place_gp", "3_4_place_resized", "3_5_place_dp",
+                   "3_6_place_repair_timing", "4_cts", "5_1_grt", "5_2_route", "6_final"],
+        "modes": {"func": ("l1d_func.sdc", {}), "shift": ("l1d_shift.sdc", {})},
+        "lefs": [],
+        "ports": [("lsu_req_", "LSU request lanes"), ("wb_", "writeback lanes"), ("l2_req_", "L2 request"),
+                  ("l2_fill_", "L2 fill"), ("ahb_", "AHB/config"), ("scan_", "scan and reset ports"),
+                  ("rst_", "scan and reset ports"), ("clk_", "clock")],
+        "modules": [(r"gen_port\[|u_req_xbar$", "LSU request lanes"), (r"u_rsp_xbar$", "LSU responses"),
+                    (r"u_l2_arb$", "L2 request"), (r"u_fill_router$", "L2 fill"),
+                    (r"u_ahb_regs$|u_perf_counters$", "AHB/config")],
+        "inputs": ["LSU request lanes", "L2 fill", "AHB/config", "scan and reset ports"],
+        "internal": "internal spine logic",
+        "macro_pins": "slice pins",
+        "interfaces": ["LSU request lanes", "LSU responses", "writeback lanes", "L2 request", "L2 fill",
+                       "AHB/config", "scan and reset ports"] + ["slice %d link" % n for n in range(8)] +
+                      ["several slices", "internal spine logic", "clock", "untraced"],
+    },
+    "l1d_slice": {
+        "stages": ["1_synth", "2_floorplan", "3_3_place_gp", "3_4_place_resized", "3_5_place_dp",
+                   "4_cts", "5_1_grt", "5_2_route", "6_final"],
+        "modes": {"func": ("l1d_slice_func.sdc", {"SCAN_EN_FREE": "1"}), "shift": ("l1d_slice_shift.sdc", {})},
+        "lefs": ["fakeram_256x128.lef", "fakeram_32x46.lef"],
+        "ports": [("req_credit", "request"), ("req_", "request"), ("rsp_credit", "credits"),
+                  ("mreq_credit", "credits"), ("rsp_", "response"), ("mreq_", "memory request"),
+                  ("fill_", "fill"), ("epoch_", "epoch"), ("sweep_", "epoch"), ("cfg_", "config"),
+                  ("rst_", "config"), ("evt_", "events"), ("scan_", "scan"), ("clk_", "clock")],
+        "modules": [(r"u_in$", "request"), (r"u_fill$", "fill"), (r"u_sweep$", "epoch")],
+        "inputs": ["request", "fill", "credits", "epoch", "config", "scan"],
+        "internal": "internal logic",
+        "macro_pins": "macro pins",
+        "interfaces": ["request", "response", "memory request", "fill", "credits", "epoch", "config",
+                       "events", "scan", "macros", "internal logic", "clock", "untraced"],
+    },
+}
 
 CLASSES = [
     ("synthesis", "synthesis logic and registers"),
@@ -48,7 +83,7 @@ CLASSES = [
     ("hold", "hold buffers hold*"),
     ("eco_hold", "ECO hold buffers eco_hold_*"),
 ]
-APART = [("filler", "filler"), ("decap", "decap"), ("tap", "tap and edge"), ("slice", "l1d_slice")]
+APART = [("filler", "filler"), ("decap", "decap"), ("tap", "tap and edge"), ("macro", "macros")]
 PREFIXES = [
     (r"^eco_hold_\d", "eco_hold"), (r"^hold\d", "hold"), (r"^(input|output)\d", "port_io"),
     (r"^port_buffer\d", "port_edge"), (r"^rebuffer\d", "rebuffer"), (r"^load_slew\d", "load_slew"),
@@ -56,9 +91,8 @@ PREFIXES = [
     (r"^(gate_)?clone\d", "clone"), (r"^remap\d", "remap"), (r"^clkbuf_", "clkbuf"),
     (r"^clkload\d", "clkload"),
 ]
-INTERFACES = ["LSU request lanes", "LSU responses", "writeback lanes", "L2 request", "L2 fill",
-              "AHB/config", "scan and reset ports"] + ["slice %d link" % n for n in range(8)] + \
-             ["several slices", "internal spine logic", "clock", "untraced"]
+STEPS = {"4_cts": "after the tree", "5_1_grt": "global route", "5_2_route": "detailed route",
+         "6_final": "ECO"}
 
 
 def fail(message):
@@ -80,11 +114,35 @@ def read_tsv(path):
         return list(csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE))
 
 
+def config_value(level, name):
+    path = os.path.join(ROOT, "flow", level, "config.mk")
+    with open(path) as handle:
+        found = re.findall(r"^export %s\s*=\s*(\S+)\s*$" % name, handle.read(), re.M)
+    if len(found) != 1:
+        fail("%s sets %s %d times" % (path, name, len(found)))
+    return float(found[0])
+
+
+# hold uncertainty, which every mode of a level must share
+def hold_uncertainty(level):
+    found = set()
+    for sdc, _ in LEVELS[level]["modes"].values():
+        path = os.path.join(ROOT, "constraints", sdc)
+        with open(path) as handle:
+            values = re.findall(r"^set_clock_uncertainty -hold (\S+) ", handle.read(), re.M)
+        if len(values) != 1:
+            fail("%s sets the hold uncertainty %d times" % (path, len(values)))
+        found.add(float(values[0]))
+    if len(found) != 1:
+        fail("the modes of %s differ in hold uncertainty" % level)
+    return found.pop()
+
+
 # stage databases
-def stage_tables(args):
-    results = os.path.join(args.flow, "results", "asap7", "l1d", "base")
+def stage_tables(args, stages):
+    results = os.path.join(args.flow, "results", "asap7", args.level, "base")
     jobs = []
-    for stage in STAGES:
+    for stage in stages:
         database = os.path.join(results, stage + ".odb")
         if not os.path.exists(database):
             fail("missing " + database)
@@ -94,7 +152,7 @@ def stage_tables(args):
         jobs.append((command, env, os.path.join(args.out, "stage_%s.log" % stage)))
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         list(pool.map(lambda job: run(*job), jobs))
-    return {stage: read_tsv(os.path.join(args.out, "stage_%s.tsv" % stage)) for stage in STAGES}
+    return {stage: read_tsv(os.path.join(args.out, "stage_%s.tsv" % stage)) for stage in stages}
 
 
 # the ICG's clock arc carries a when condition on ENA and SE. with scan_en held at 1 the timer drops
@@ -128,7 +186,8 @@ def libraries(args, corner):
             if group == "SEQ":
                 path = sequential_copy(path, os.path.join(args.out, "liberty"))
             files.append(path)
-    files.append(os.path.join(args.slice_views, "l1d_slice_%s.lib" % view))
+    if args.level == "l1d":
+        files.append(os.path.join(args.slice_views, "l1d_slice_%s.lib" % view))
     files += [os.path.join(kit, "fakeram_32x46.lib"), os.path.join(kit, "fakeram_256x128.lib")]
     for path in files:
         if not os.path.exists(path):
@@ -137,23 +196,26 @@ def libraries(args, corner):
 
 
 def hold_tables(args):
+    level = LEVELS[args.level]
     lef = os.path.join(args.platform, "lef")
     lefs = [os.path.join(lef, "asap7_tech_1x_201209.lef"),
             os.path.join(lef, "asap7sc7p5t_28_R_1x_220121a.lef"),
-            os.path.join(lef, "asap7sc7p5t_28_L_1x_220121a.lef"),
-            os.path.join(args.slice_views, "l1d_slice.lef")]
+            os.path.join(lef, "asap7sc7p5t_28_L_1x_220121a.lef")]
+    lefs += [os.path.join(lef, name) for name in level["lefs"]]
+    if args.level == "l1d":
+        lefs.append(os.path.join(args.slice_views, "l1d_slice.lef"))
     inputs = lefs + [args.def_file, args.spef]
     for path in inputs:
         if not os.path.exists(path):
             fail("missing " + path)
     jobs = []
     for index, (corner, mode) in enumerate((c, m) for c in ("SS", "FF") for m in ("func", "shift")):
+        sdc, variables = level["modes"][mode]
         table = os.path.join(args.out, "hold_%s_%s.tsv" % (corner, mode))
         env = dict(os.environ, CELLS_STEP="hold", CELLS_CORNER=corner, CELLS_MODE=mode,
                    CELLS_LEFS=" ".join(lefs), CELLS_DEF=args.def_file, CELLS_SPEF=args.spef,
                    CELLS_LIBS=" ".join(libraries(args, corner)),
-                   CELLS_SDC=os.path.join(ROOT, "constraints", "l1d_%s.sdc" % mode),
-                   CELLS_HOLD_TSV=table)
+                   CELLS_SDC=os.path.join(ROOT, "constraints", sdc), CELLS_HOLD_TSV=table, **variables)
         core = args.cores.split("-")[0] if "-" in args.cores else args.cores.split(",")[0]
         core = str(int(core) + index % max(1, args.jobs))
         command = ["taskset", "-c", core, args.timer, "-no_init", "-exit", SCRIPT]
@@ -171,7 +233,7 @@ def hold_tables(args):
 def origin(row, synthesis):
     name, master, kind = row["instance"], row["master"], row["type"]
     if kind == "BLOCK":
-        return "slice"
+        return "macro"
     if kind == "CORE_WELLTAP" or name.startswith(("TAP_", "PHY_EDGE_ROW")):
         return "tap"
     if name.startswith("FILLER_"):
@@ -186,35 +248,34 @@ def origin(row, synthesis):
     fail("unknown cell %s (%s): no origin for it" % (name, master))
 
 
-def port_interface(port):
-    for prefix, where in (("lsu_req_", "LSU request lanes"), ("wb_", "writeback lanes"),
-                          ("l2_req_", "L2 request"), ("l2_fill_", "L2 fill"), ("ahb_", "AHB/config"),
-                          ("scan_", "scan and reset ports"), ("rst_", "scan and reset ports"),
-                          ("clk_", "clock")):
+def port_interface(level, port):
+    for prefix, where in LEVELS[level]["ports"]:
         if port.startswith(prefix):
             return where
     fail("port %s has no interface" % port)
 
 
-def module_interface(module):
-    if module.startswith("gen_port[") or module == "u_req_xbar":
-        return "LSU request lanes"
-    return {"u_rsp_xbar": "LSU responses", "u_l2_arb": "L2 request", "u_fill_router": "L2 fill",
-            "u_ahb_regs": "AHB/config", "u_perf_counters": "AHB/config"}.get(module, "internal spine logic")
+def module_interface(level, module):
+    for pattern, where in LEVELS[level]["modules"]:
+        if re.match(pattern, module):
+            return where
+    return LEVELS[level]["internal"]
 
 
-def interface(row):
+def interface(level, row):
     anchors = row["anchors"].split()
     if not anchors:
         return "untraced"
     ports = [a[5:] for a in anchors if a.startswith("port:")]
-    slices = sorted({a[6:] for a in anchors if a.startswith("slice:")})
+    macros = sorted({a[6:] for a in anchors if a.startswith("macro:")})
     modules = [a[7:] for a in anchors if a.startswith("module:")]
     if ports:
-        return collections.Counter(port_interface(p) for p in ports).most_common(1)[0][0]
-    if slices:
-        return "slice %s link" % slices[0][-1] if len(slices) == 1 else "several slices"
-    return collections.Counter(module_interface(m) for m in modules).most_common(1)[0][0]
+        return collections.Counter(port_interface(level, p) for p in ports).most_common(1)[0][0]
+    if macros:
+        if level != "l1d":
+            return "macros"
+        return "slice %s link" % macros[0][-1] if len(macros) == 1 else "several slices"
+    return collections.Counter(module_interface(level, m) for m in modules).most_common(1)[0][0]
 
 
 def table(title, header, rows):
@@ -231,7 +292,8 @@ def table(title, header, rows):
     return "\n".join(lines)
 
 
-def breakdown(stages):
+def breakdown(level, stages):
+    names = list(stages)
     synthesis = {r["instance"] for r in stages["1_synth"] if r["type"] != "BLOCK"}
     first_master = {r["instance"]: r["master"] for r in stages["1_synth"]}
     floorplan_master = {r["instance"]: r["master"] for r in stages["2_floorplan"]}
@@ -247,30 +309,30 @@ def breakdown(stages):
             area[kind] += float(row["area_um2"])
         counts[stage] = (count, area)
 
-    header = ["class"] + [SHOWN[s] for s in STAGES] + ["area um2 (final)"]
+    header = ["class"] + [SHOWN[s] for s in names] + ["area um2 (final)"]
     body = []
     for key, label in CLASSES:
-        if not any(counts[s][0][key] for s in STAGES):
+        if not any(counts[s][0][key] for s in names):
             continue
-        body.append([label] + [counts[s][0][key] for s in STAGES] + ["%.1f" % counts["6_final"][1][key]])
-    totals = ["total, fill, taps and slices apart"]
-    for stage in STAGES:
+        body.append([label] + [counts[s][0][key] for s in names] + ["%.1f" % counts["6_final"][1][key]])
+    totals = ["total, fill, taps and macros apart"]
+    for stage in names:
         totals.append(sum(counts[stage][0][k] for k, _ in CLASSES))
     totals.append("%.1f" % sum(counts["6_final"][1][k] for k, _ in CLASSES))
     body.append(totals)
     for key, label in APART:
-        body.append([label + " (apart)"] + [counts[s][0][key] for s in STAGES] +
+        body.append([label + " (apart)"] + [counts[s][0][key] for s in names] +
                     ["%.1f" % counts["6_final"][1][key]])
-    output.append(table("Cells of the top by origin and stage", header, body))
+    output.append(table("Cells of %s by origin and stage" % level, header, body))
 
     # resized and remapped synthesis cells, and the ECO's upsizing
     body = []
     previous = {r["instance"]: r for r in stages["1_synth"]}
-    for stage in STAGES[1:]:
+    for stage in names[1:]:
         now = {r["instance"]: r for r in stages[stage]}
         changed = [n for n in synthesis if n in now and now[n]["master"] != floorplan_master.get(n, first_master[n])]
         step = [n for n in now if n in previous and now[n]["master"] != previous[n]["master"]
-                and now[n]["origin"] not in ("filler", "decap", "tap", "slice")]
+                and now[n]["origin"] not in ("filler", "decap", "tap", "macro")]
         removed = len([n for n in previous if n not in now and previous[n].get("origin") in
                        ("synthesis", "clock_gate")])
         growth = sum(float(now[n]["area_um2"]) - float(previous[n]["area_um2"]) for n in step)
@@ -282,7 +344,7 @@ def breakdown(stages):
     return counts, output
 
 
-def interfaces(stages):
+def interfaces(level, stages):
     final = stages["6_final"]
     route = {r["instance"]: r["master"] for r in stages["5_2_route"]}
     # the floorplan swaps every register for its scan flop, so sizing counts from there
@@ -293,7 +355,7 @@ def interfaces(stages):
     count = collections.defaultdict(collections.Counter)
     area = collections.defaultdict(collections.Counter)
     for row in final:
-        where = interface(row) if row["origin"] not in ("filler", "decap", "tap", "slice") else None
+        where = interface(level, row) if row["origin"] not in ("filler", "decap", "tap", "macro") else None
         row["interface"] = where
         columns = [label for label, kinds in groups if row["origin"] in kinds]
         if row["origin"] in ("synthesis", "clock_gate") and row["master"] != placed_master.get(row["instance"], row["master"]):
@@ -303,20 +365,21 @@ def interfaces(stages):
         for column in columns:
             count[column][where] += 1
             area[column][where] += float(row["area_um2"])
-    columns = [g[0] for g in groups] + ["resized synthesis", "ECO upsized"]
+    columns = [c for c in [g[0] for g in groups] + ["resized synthesis", "ECO upsized"] if sum(count[c].values())]
     body = []
-    for where in INTERFACES:
+    for where in LEVELS[level]["interfaces"]:
         if not any(count[c][where] for c in columns):
             continue
         body.append([where] + ["%d / %.1f" % (count[c][where], area[c][where]) for c in columns])
     body.append(["total"] + ["%d / %.1f" % (sum(count[c].values()), sum(area[c].values())) for c in columns])
-    return table("Added and changed cells of the final top by the interface they serve (count / um2)",
+    return table("Added and changed cells of the final %s by the interface they serve (count / um2)" % level,
                  ["interface"] + columns, body)
 
 
 # hold buffers by the check that needs them
-def hold_report(stages, paths):
+def hold_report(level, stages, paths, margins):
     final = {r["instance"]: r for r in stages["6_final"]}
+    macros = {r["instance"] for r in stages["6_final"] if r["type"] == "BLOCK"}
     holds = [r for r in stages["6_final"] if r["origin"] in ("hold", "eco_hold")]
     through = collections.defaultdict(list)
     by_endpoint = collections.defaultdict(dict)
@@ -330,15 +393,21 @@ def hold_report(stages, paths):
     if len(paths) < 1000:
         fail("only %d hold paths were read" % len(paths))
 
-    analyses = [("SS", "func"), ("FF", "func"), ("SS", "shift"), ("FF", "shift")]
+    first_stage = {}
+    for stage in stages:
+        for row in stages[stage]:
+            first_stage.setdefault(row["instance"], stage)
+
     records = []
     for row in holds:
         name = row["instance"]
         ends = {p["endpoint"] for p in through.get(name, [])}
         if not ends:
             ends = {load for load in row["chain_loads"].split() if load in by_endpoint}
-        record = {"name": name, "endpoints": sorted(ends), "interface": row["interface"]}
-        for key in analyses:
+        record = {"name": name, "endpoints": sorted(ends), "interface": row["interface"],
+                  "margin": margins[row["origin"]], "step": STEPS.get(first_stage[name], first_stage[name]),
+                  "area": float(final[name]["area_um2"])}
+        for key in ANALYSES:
             worst = None
             candidates = [p for p in through.get(name, []) if (p["corner"], p["mode"]) == key]
             if not candidates:
@@ -352,7 +421,7 @@ def hold_report(stages, paths):
         records.append(record)
 
     def needed(record, key):
-        return record[key] is not None and record[key][0] < HOLD_MARGIN
+        return record[key] is not None and record[key][0] < record["margin"]
 
     def kind_of(path):
         end = path["endpoint"]
@@ -363,15 +432,18 @@ def hold_report(stages, paths):
         crossing = launch != capture and "-" not in (launch, capture)
         if "/" not in end:
             target = "output port"
-        elif end.startswith("u_slice_"):
-            target = "slice pin" if pin not in ("scan_in", "scan_en") and not pin.startswith("scan_in") else "slice scan pin"
+        elif end.rsplit("/", 1)[0] in macros:
+            target = "macro scan pin" if pin.startswith(("scan_in", "scan_en")) else "macro pin"
         elif pin == "SI":
             target = "scan link (SI)"
         elif pin == "ENA":
             target = "clock gate enable"
         else:
             target = "register data (%s)" % pin
-        source = "input port" if "/" not in start else ("slice" if start.startswith("u_slice_") else "register")
+        if "/" not in start:
+            source = "input port"
+        else:
+            source = "macro" if start.rsplit("/", 1)[0] in macros else "register"
         return group, crossing, target, source
 
     corner_rows = collections.Counter()
@@ -382,34 +454,144 @@ def hold_report(stages, paths):
         corners = [c for c in ("SS", "FF") if any(needed(record, (c, m)) for m in ("func", "shift"))]
         modes = [m for m in ("func", "shift") if any(needed(record, (c, m)) for c in ("SS", "FF"))]
         corner_label = {("SS",): "SS only", ("FF",): "FF only", ("SS", "FF"): "SS and FF"}.get(
-            tuple(corners), "neither (slack without it at or over %.0f ps)" % HOLD_MARGIN)
+            tuple(corners), "neither (slack without it at or over the margin)")
         mode_label = {("func",): "func only", ("shift",): "shift only",
                       ("func", "shift"): "func and shift"}.get(tuple(modes), "-")
-        if not record["endpoints"] or all(record[k] is None for k in analyses):
+        if not record["endpoints"] or all(record[k] is None for k in ANALYSES):
             corner_label, mode_label = "not on a timed hold path", "-"
+        record["corners"] = corners
         corner_rows[(corner_label, mode_label)] += 1
-        binding = [record[k] for k in analyses if record[k] is not None]
-        area = float(final[record["name"]]["area_um2"])
+        binding = [record[k] for k in ANALYSES if record[k] is not None]
         if binding:
             worst = min(binding, key=lambda item: item[0])
             group, crossing, target, source = kind_of(worst[2])
             label = (group, "crossing" if crossing else "same clock", target, source, mode_label)
+            record["cause"] = cause(level, worst[2], macros)
         else:
             label = ("-", "-", "-", "-", mode_label)
+            record["cause"] = "no timed hold path"
         group_rows[label] += 1
-        group_area[label] += area
-        over = mode_label == "shift only" and label[2] not in ("scan link (SI)", "slice scan pin", "output port")
+        group_area[label] += record["area"]
+        over = mode_label == "shift only" and label[2] not in ("scan link (SI)", "macro scan pin", "output port")
         if over:
             flagged.append((record, label))
     return records, corner_rows, group_rows, group_area, flagged
+
+
+# the cause of a hold buffer is the check of its binding path: a scan link from a register's Q to the
+# next SI, an input port by its interface, a macro pin at either end, or a functional register path
+def cause(level, path, macros):
+    start, end = path["startpoint"], path["endpoint"]
+    start_cell = start.rsplit("/", 1)[0] if "/" in start else None
+    end_cell, _, end_pin = end.rpartition("/")
+    if start_cell is None:
+        return "input port, " + port_interface(level, start)
+    if end_pin == "SI" and start_cell not in macros and end_cell not in macros:
+        return "scan link, Q to SI"
+    if start_cell in macros or end_cell in macros:
+        return LEVELS[level]["macro_pins"]
+    if end_cell:
+        return "register to register, functional"
+    return "other"
+
+
+def cause_order(level):
+    inputs = ["input port, " + where for where in LEVELS[level]["inputs"]]
+    return ["scan link, Q to SI"] + inputs + [LEVELS[level]["macro_pins"], "register to register, functional", "other"]
+
+
+def cause_table(level, records):
+    steps = []
+    for record in records:
+        if record["step"] not in steps:
+            steps.append(record["step"])
+    steps.sort(key=lambda step: list(STEPS.values()).index(step) if step in STEPS.values() else 99)
+    count = collections.defaultdict(collections.Counter)
+    area = collections.Counter()
+    for record in records:
+        count[record["cause"]][record["step"]] += 1
+        count[record["cause"]]["all"] += 1
+        area[record["cause"]] += record["area"]
+        for corner in record["corners"]:
+            count[record["cause"]]["needed " + corner] += 1
+    known = cause_order(level)
+    order = known + sorted(c for c in count if c not in known)
+    body = []
+    for name in order:
+        body.append([name] + [count[name][s] for s in steps] + [count[name]["all"], "%.1f" % area[name],
+                                                                 count[name]["needed FF"], count[name]["needed SS"]])
+    body.append(["total"] + [sum(count[c][s] for c in count) for s in steps] +
+                [len(records), "%.1f" % sum(area.values()),
+                 sum(count[c]["needed FF"] for c in count), sum(count[c]["needed SS"] for c in count)])
+    return table("Hold buffers of %s by cause (the check of the binding path) and by the repair that "
+                 "inserted them; needed = slack without the chain under the margin" % level,
+                 ["cause"] + steps + ["buffers", "um2", "needed at FF", "needed at SS"], body)
+
+
+# budget of the binding fast-corner check: slack = data arrival - (capture clock + hold time +
+# uncertainty - common path pessimism). the derate is what the clock terms lose against the same
+# clock pins timed without derates, and the skew is what is left.
+def budget(record, uncertainty_sdc):
+    binding = [record[k] for k in (("FF", "func"), ("FF", "shift")) if record[k] is not None]
+    if not binding:
+        return None
+    path = min(binding, key=lambda item: item[0])[2]
+    names = ("hold_time_ps", "required_ps", "arrival_ps", "capture_ps", "capture_pin_ps", "launch_ps",
+             "early_common_ps", "late_common_ps", "nominal_capture_ps", "nominal_launch_ps",
+             "nominal_early_common_ps", "nominal_late_common_ps", "hold_delay_ps")
+    if "-" in [path[k] for k in names]:
+        fail("%s: binding path %s -> %s has no launch or capture clock" % (
+            record["name"], path["startpoint"], path["endpoint"]))
+    value = {k: float(path[k]) for k in names}
+    where = "%s: the path %s -> %s" % (record["name"], path["startpoint"], path["endpoint"])
+    if abs(value["capture_pin_ps"] - value["capture_ps"]) > 0.01:
+        fail("%s captures at %.3f ps, and its clock pin reads %.3f" % (where, value["capture_ps"], value["capture_pin_ps"]))
+    pessimism = value["late_common_ps"] - value["early_common_ps"]
+    uncertainty = value["required_ps"] - value["capture_ps"] - value["hold_time_ps"] + pessimism
+    if abs(uncertainty - uncertainty_sdc) > 0.1:
+        fail("%s leaves %.2f ps of uncertainty, not %.2f, so its clock figures are read wrong" % (
+            where, uncertainty, uncertainty_sdc))
+    clock = value["capture_ps"] - value["launch_ps"] - pessimism
+    skew = value["nominal_capture_ps"] - value["nominal_launch_ps"] - (
+        value["nominal_late_common_ps"] - value["nominal_early_common_ps"])
+    data = value["arrival_ps"] - value["launch_ps"] - value["hold_delay_ps"]
+    required = value["hold_time_ps"] + uncertainty + clock + record["margin"]
+    return {"hold time": value["hold_time_ps"], "uncertainty": uncertainty, "derate": clock - skew,
+            "skew": skew, "margin": record["margin"], "required": required, "data path": data}
+
+
+BUDGET = ["hold time", "uncertainty", "derate", "skew", "margin", "required", "data path"]
+
+
+def budget_table(level, records, uncertainty):
+    by_cause = collections.defaultdict(list)
+    for record in records:
+        record["budget"] = budget(record, uncertainty)
+        if record["budget"] is not None:
+            by_cause[record["cause"]].append(record["budget"])
+    known = cause_order(level)
+    order = [c for c in known if c in by_cause] + sorted(c for c in by_cause if c not in known)
+    body = []
+    for name in order:
+        items = by_cause[name]
+        row = [name, len(items)]
+        for column in BUDGET:
+            values = [item[column] for item in items]
+            worst = min(values) if column == "data path" else max(values)
+            row.append("%.1f / %.1f" % (statistics.median(values), worst))
+        body.append(row)
+    return table("Hold budget of %s at FF by cause, median / worst of the buffers' binding checks, ps "
+                 "(uncertainty %.0f ps in the constraints; data path from the launch clock pin, or a port's "
+                 "reference register, with the input delay and without the buffers, worst = shortest)"
+                 % (level, uncertainty),
+                 ["cause", "buffers"] + BUDGET, body)
 
 
 def hold_tables_text(records, corner_rows, group_rows, group_area, flagged):
     output = []
     body = [[c, m, n] for (c, m), n in sorted(corner_rows.items(), key=lambda item: -item[1])]
     output.append(table("Hold buffers by the corner and mode whose check needs them (slack of the endpoint "
-                        "less the buffers' own delay under %.0f ps)" % HOLD_MARGIN,
-                        ["corner", "mode", "buffers"], body))
+                        "less the buffers' own delay under the margin)", ["corner", "mode", "buffers"], body))
     body = [[g, s, t, src, m, n, "%.1f" % group_area[(g, s, t, src, m)]]
             for (g, s, t, src, m), n in sorted(group_rows.items(), key=lambda item: -item[1])]
     output.append(table("Hold buffers by path group (worst check without the buffers)",
@@ -425,12 +607,11 @@ def hold_tables_text(records, corner_rows, group_rows, group_area, flagged):
 
 def chain_report(records, name_pattern):
     lines = ["", "Hold buffers whose binding path starts or ends at %s" % name_pattern, ""]
-    keys = (("SS", "func"), ("FF", "func"), ("SS", "shift"), ("FF", "shift"))
     picked = [r for r in records if any(r[k] is not None and re.search(
-        name_pattern, r[k][2]["startpoint"] + " " + r[k][2]["endpoint"]) for k in keys)]
+        name_pattern, r[k][2]["startpoint"] + " " + r[k][2]["endpoint"]) for k in ANALYSES)]
     for record in picked:
         parts = []
-        for key in (("SS", "func"), ("FF", "func"), ("SS", "shift"), ("FF", "shift")):
+        for key in ANALYSES:
             item = record[key]
             if item is None:
                 parts.append("%s %s: no hold check" % key)
@@ -439,69 +620,9 @@ def chain_report(records, name_pattern):
                 parts.append("%s %s: %s -> %s, slack %.1f ps, %.1f ps without the chain of %d" % (
                     key[0], key[1], path["launch"], path["capture"], item[1], item[0],
                     len(path["hold_cells"].split())))
-        ends = {record[k][2]["startpoint"] + " -> " + record[k][2]["endpoint"] for k in keys if record[k] is not None}
+        ends = {record[k][2]["startpoint"] + " -> " + record[k][2]["endpoint"] for k in ANALYSES if record[k] is not None}
         lines.append("%s (%s): %s" % (record["name"], ", ".join(sorted(ends)), "; ".join(parts)))
     return "\n".join(lines)
-
-
-# power and bumps
-def power_text(top, slice_run):
-    output = []
-    runs = {}
-    for name, folder in (("l1d", top), ("l1d_slice", slice_run)):
-        path = os.path.join(folder, "report.json")
-        if not os.path.exists(path):
-            fail("missing " + path)
-        with open(path) as handle:
-            report = json.load(handle)
-        if report.get("verdict") != "PASS":
-            fail("%s is not a passed run" % path)
-        runs[name] = report["figures"]
-        notes = report["checks"]["power"]["notes"]
-        instances = read_tsv(os.path.join(folder, "power", "instances.tsv"))
-        split = collections.Counter()
-        for row in instances:
-            group = "macro" if not re.search(r"_ASAP7_75t_[A-Z]+$", row["cell"]) else "cells"
-            for column in ("internal_w", "switching_w", "leakage_w"):
-                split[(group, column)] += float(row[column]) * 1e3
-        runs[name]["split"] = split
-        runs[name]["notes"] = notes
-
-    top_figures, slice_figures = runs["l1d"], runs["l1d_slice"]
-    rows = []
-    for label, figures, count in (("l1d_slice, one", slice_figures, 1), ("l1d top cells", top_figures, 1)):
-        split = figures["split"]
-        cells = sum(split[("cells", c)] for c in ("internal_w", "switching_w", "leakage_w"))
-        if abs(cells + figures["macro_power_mw"] - figures["power_mw"]) > 0.01:
-            fail("%s: cells and macros do not add up to the total" % label)
-        rows.append([label, "%.3f" % split[("cells", "internal_w")], "%.3f" % split[("cells", "switching_w")],
-                     "%.3f" % split[("cells", "leakage_w")], "%.3f" % figures["clock_power_mw"],
-                     "%.3f" % figures["macro_power_mw"], "%.3f" % figures["power_mw"]])
-    eight = 8 * slice_figures["power_mw"]
-    if abs(eight - top_figures["macro_power_mw"]) > 0.01:
-        fail("the top's macro power %.3f mW is not eight slices (%.3f mW)" % (top_figures["macro_power_mw"], eight))
-    whole = []
-    for column in ("internal_w", "switching_w", "leakage_w"):
-        whole.append(top_figures["split"][("cells", column)] + 8 * slice_figures["split"][("cells", column)])
-    memory = 8 * slice_figures["macro_power_mw"]
-    rows.append(["whole block (top + 8 slices)", "%.3f" % whole[0], "%.3f" % whole[1], "%.3f" % whole[2],
-                 "%.3f" % (top_figures["clock_power_mw"] + 8 * slice_figures["clock_power_mw"]),
-                 "%.3f" % memory, "%.3f" % top_figures["power_mw"]])
-    output.append(table("Power at 1 GHz, test=workload, mode func, corner TT, mW (whole sign-off runs "
-                        "%s and %s)" % (os.path.basename(top), os.path.basename(slice_run)),
-                        ["level", "internal", "switching", "leakage", "clock (of these)", "macro", "total"], rows))
-    macros = slice_figures["split"]
-    liberty = sum(macros[("macro", c)] for c in ("internal_w", "switching_w", "leakage_w"))
-    output.append("\nIn the slice, macro is the eight SRAMs: %.3f mW from their Liberty (internal %.3f, "
-                  "switching %.3f, leakage %.3f) and %.3f mW from the sheet figures of the slice's "
-                  "limits. The top counts each l1d_slice as one macro of %.3f mW, so its total of %.3f mW "
-                  "is the whole block, and the whole-block row spreads the slices' share over the columns. "
-                  "Notes of the runs: %s" % (
-                      liberty, macros[("macro", "internal_w")], macros[("macro", "switching_w")],
-                      macros[("macro", "leakage_w")], slice_figures["macro_power_mw"] - liberty,
-                      slice_figures["power_mw"], top_figures["power_mw"],
-                      " ".join(runs["l1d"]["notes"] + runs["l1d_slice"]["notes"])))
-    return "\n".join(output)
 
 
 def bump_text():
@@ -534,12 +655,12 @@ def bump_text():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "cells"))
-    parser.add_argument("--flow", default=os.path.join(ROOT, "build", "l1d", "flow"))
-    parser.add_argument("--def-file", default=os.path.join(ROOT, "build", "l1d", "final", "l1d.def"))
-    parser.add_argument("--spef", default=os.path.join(ROOT, "build", "l1d", "final", "l1d.spef"))
+    parser.add_argument("--level", choices=sorted(LEVELS), default="l1d")
+    parser.add_argument("--out")
+    parser.add_argument("--flow")
+    parser.add_argument("--def-file")
+    parser.add_argument("--spef")
     parser.add_argument("--slice-views", default=os.path.join(ROOT, "build", "l1d_slice", "abstract"))
-    parser.add_argument("--signoff", default=os.path.join(ROOT, "build", "signoff"))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     parser.add_argument("--router", default=os.environ.get("OPENROAD_EXE", "openroad"))
@@ -547,27 +668,48 @@ def main():
     parser.add_argument("--cores", default="0-3")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+    build = os.path.join(ROOT, "build", args.level)
+    args.out = args.out or os.path.join(build, "reports", "cells")
+    args.flow = args.flow or os.path.join(build, "flow")
+    args.def_file = args.def_file or os.path.join(build, "final", args.level + ".def")
+    args.spef = args.spef or os.path.join(build, "final", args.level + ".spef")
     os.makedirs(args.out, exist_ok=True)
 
-    stages = stage_tables(args)
-    counts, text = breakdown(stages)
-    text.append(interfaces(stages))
-    paths = hold_tables(args)
-    records, corner_rows, group_rows, group_area, flagged = hold_report(stages, paths)
-    text.append(hold_tables_text(records, corner_rows, group_rows, group_area, flagged))
-    text.append(chain_report(records, r"u_ahb_regs\.(request_select|counter_busy)"))
-    text.append(power_text(os.path.join(args.signoff, "l1d.full"), os.path.join(args.signoff, "l1d_slice.full")))
-    text.append(bump_text())
+    margins = {"hold": config_value(args.level, "HOLD_SLACK_MARGIN")}
+    if args.level == "l1d":
+        margins["eco_hold"] = config_value(args.level, "ECO_HOLD_PS")
+    uncertainty = hold_uncertainty(args.level)
 
+    stages = stage_tables(args, LEVELS[args.level]["stages"])
+    counts, text = breakdown(args.level, stages)
+    text.append(interfaces(args.level, stages))
+    paths = hold_tables(args)
+    records, corner_rows, group_rows, group_area, flagged = hold_report(args.level, stages, paths, margins)
+    text.append(cause_table(args.level, records))
+    text.append(budget_table(args.level, records, uncertainty))
+    text.append(hold_tables_text(records, corner_rows, group_rows, group_area, flagged))
+    if args.level == "l1d":
+        text.append(chain_report(records, r"u_ahb_regs\.(request_select|counter_busy)"))
+        text.append(bump_text())
+
+    with open(os.path.join(args.out, "cells.tsv"), "w") as handle:
+        handle.write("instance\tmaster\torigin\tsequential\n")
+        for row in stages["6_final"]:
+            handle.write("\t".join([row["instance"], row["master"], row["origin"], row["sequential"]]) + "\n")
+    columns = ["buffer", "cause", "step", "interface", "endpoints"]
+    columns += ["%s_%s_%s" % (c, m, kind) for c, m in ANALYSES for kind in ("slack_ps", "without_ps")]
+    columns += ["FF_" + name.replace(" ", "_") + "_ps" for name in BUDGET]
     with open(os.path.join(args.out, "hold_buffers.tsv"), "w") as handle:
-        handle.write("buffer\tinterface\tendpoints\t" + "\t".join(
-            "%s_%s_slack_ps\t%s_%s_without_ps" % (c, m, c, m) for c in ("SS", "FF") for m in ("func", "shift")) + "\n")
+        handle.write("\t".join(columns) + "\n")
         for record in records:
-            cells = []
-            for key in (("SS", "func"), ("SS", "shift"), ("FF", "func"), ("FF", "shift")):
+            cells = [record["name"], record["cause"], record["step"], record["interface"] or "-",
+                     " ".join(record["endpoints"]) or "-"]
+            for key in ANALYSES:
                 item = record[key]
                 cells += ["-", "-"] if item is None else ["%.2f" % item[1], "%.2f" % item[0]]
-            handle.write("\t".join([record["name"], record["interface"] or "-", " ".join(record["endpoints"])] + cells) + "\n")
+            cells += ["-"] * len(BUDGET) if record["budget"] is None else \
+                ["%.2f" % record["budget"][name] for name in BUDGET]
+            handle.write("\t".join(cells) + "\n")
     report = "\n".join(text)
     with open(os.path.join(args.out, "breakdown.txt"), "w") as handle:
         handle.write(report + "\n")
