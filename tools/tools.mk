@@ -34,6 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   CLOCK_TRUNK_TCL=$(PROJECT_ROOT)/tools/clock_trunk_layers.tcl \
   HOLD_REPAIR_TCL=$(PROJECT_ROOT)/tools/hold_repair.tcl \
+  FLOW_TIMING_TCL=$(PROJECT_ROOT)/tools/table_delays.tcl \
   SYNTH_NETLIST_FILES=$(LEVEL_NETLIST) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
@@ -117,7 +118,7 @@ handoff: final
 	  corner=$${pair%:*}; \
 	  $(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_timing_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEW_STAGE=$(FINAL_STAGE) \
-	    VIEW_SPEF=$(LEVEL_SPEF_DIR)/$(LEVEL)_$${pair#*:}.spef VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/view_timing.tcl \
+	    VIEW_SPEF=$(LEVEL_SPEF_DIR)/$(LEVEL)_$${pair#*:}.spef VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/table_delays.tcl \
 	    VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib > /dev/null || exit 1; \
 	  test -s $(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib || exit 1; \
 	done

@@ -34,6 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   CLOCK_TRUNK_TCL=$(PROJECT_ROOT)/tools/clock_trunk_layers.tcl \
   HOLD_REPAIR_TCL=$(PROJECT_ROOT)/tools/hold_repair.tcl \
+  FLOW_TIMING_TCL=$(PROJECT_ROOT)/tools/table_delays.tcl \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
   L1D_SLICE_VIEWS=$(SLICE_VIEWS) \
   L1D_SLICE_LIB=$(SLICE_LIB) \
@@ -100,7 +101,7 @@ final: finish
 TOP_VIEWS ?= $(TOP_BUILD)/abstract
 TOP_VIEW_SDC = $(PROJECT_ROOT)/constraints/l1d_views.sdc
 TOP_VIEW_CORNERS = slow:SS typical:TT fast:FF
-TOP_VIEW_FLOW = $(FLOW) run LOG_DIR=$(TOP_VIEWS)/logs VIEW_STAGE=6_final VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/view_timing.tcl
+TOP_VIEW_FLOW = $(FLOW) run LOG_DIR=$(TOP_VIEWS)/logs VIEW_STAGE=6_final VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/table_delays.tcl
 handoff: final
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/top.mk views
 
