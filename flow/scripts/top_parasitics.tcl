@@ -5,3 +5,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # drive for enough and left slews over the limit. the estimate takes 0.25 fF/um on M7, for wires that
 # global routing now spreads over the slice rows.
 set_layer_rc -layer M7 -capacitance 0.25
+
+# delays by the library tables alone, as sign-off times them
+source $::env(FLOW_TIMING_TCL)
