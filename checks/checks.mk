@@ -57,7 +57,8 @@ check-abstract-l1d:
 
 # an M7 obstruction on the track at x = 0.208 + 0.256 * 100 um, an M6 one over slice 0 on the track at
 # y = 0.016 + 0.256 * 1200 um, an M5 one 0.012 um beside the pin l2_req_valid, within the spacing, and
-# in the slice's abstract an M3 one 0.010 um beside the band wire of the pin fill_data[132]
+# in the slice's abstract an M3 one 0.010 um beside the band wire of the pin fill_data[132], which must
+# raise the slice check's count of pin shapes too close to an obstruction by one and change nothing else
 check-abstract-fault:
 	mkdir -p $(CHECK_WORK)/abstract_fault
 	status=0; \
@@ -96,12 +97,17 @@ check-abstract-fault:
 	  pin && $$1 == "END" { exit }' $(CHECK_SLICE_LEF)); \
 	awk -v rect="$$rect" '{ print } $$1 == "OBS" { print "    LAYER M3 ;"; print "     RECT  " rect " ;" }' \
 	  $(CHECK_SLICE_LEF) > $(CHECK_WORK)/abstract_fault/l1d_slice.lef; \
+	SLICE_LEF=$(CHECK_SLICE_LEF) SLICE_DEF=$(CHECK_SLICE_DEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  openroad -exit -no_init -threads 2 checks/slice_abstract_check.tcl > $(CHECK_WORK)/abstract_fault/slice_base.log 2>&1; \
 	SLICE_LEF=$(CHECK_WORK)/abstract_fault/l1d_slice.lef SLICE_DEF=$(CHECK_SLICE_DEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
 	  openroad -exit -no_init -threads 2 checks/slice_abstract_check.tcl > $(CHECK_WORK)/abstract_fault/slice_pin.log 2>&1; \
 	code=$$?; \
-	if [ -n "$$rect" ] && [ $$code -eq 1 ] && grep -q "^FAIL slice_pin_spacing: 1 of" $(CHECK_WORK)/abstract_fault/slice_pin.log && \
-	   [ "$$(grep -c '^FAIL' $(CHECK_WORK)/abstract_fault/slice_pin.log)" = 1 ]; then \
-	  echo "ABSTRACT FAULT PASS: the slice check refused an M3 obstruction at ($$rect) beside the pin fill_data[132]"; \
+	base=$$(sed -n 's/^[A-Z]* slice_pin_spacing: \([0-9]*\) of.*/\1/p' $(CHECK_WORK)/abstract_fault/slice_base.log); \
+	planted=$$(sed -n 's/^FAIL slice_pin_spacing: \([0-9]*\) of.*/\1/p' $(CHECK_WORK)/abstract_fault/slice_pin.log); \
+	others() { grep -E '^(PASS|FAIL) ' $$1 | grep -v ' slice_pin_spacing: ' | sed 's/ (.*//'; }; \
+	if [ -n "$$rect" ] && [ -n "$$base" ] && [ $$code -eq 1 ] && [ "$$planted" = "$$((base + 1))" ] && \
+	   [ "$$(others $(CHECK_WORK)/abstract_fault/slice_base.log)" = "$$(others $(CHECK_WORK)/abstract_fault/slice_pin.log)" ]; then \
+	  echo "ABSTRACT FAULT PASS: the slice check refused an M3 obstruction at ($$rect) beside the pin fill_data[132] ($$base pin shapes too close without it, $$planted with it)"; \
 	else \
 	  echo "ABSTRACT FAULT FAIL: the slice check missed an M3 obstruction at ($$rect) beside the pin fill_data[132] (exit $$code)"; status=1; \
 	fi; \

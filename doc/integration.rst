@@ -79,9 +79,8 @@ Hand-off files
      - Routed layout of the slice.
      -
    * - ``l1d_slice/l1d_slice.lef``
-     - Abstract of the slice. M1, M2 and M6 are covered whole. M3 to M5 are
-       covered but for the 1 um band at its pin edge and the clearance of
-       the layer around each pin shape (section Known limits).
+     - Abstract of the slice, M1 to M6 covered but for the 1 um band at its
+       pin edge (section Known limits).
      -
    * - ``l1d_slice/l1d_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model of the slice, one corner a session, from the hand-off
@@ -552,41 +551,35 @@ Known limits
   minimum spacing of each layer, not the wide-metal rules, and does not judge
   the supply pins, which lie under the M8 and M9 obstructions by design. The
   block's abstract has not been read by a chip-level router.
-* The slice's abstract of release 1.0 has 71 signal pin shapes within the
-  minimum spacing of the cut-back obstruction at the inner side of the
-  pin-edge band (M3 15, M4 52, M5 4, for example ``fill_data[131]`` on M3
-  and M4). The abstract script now cuts the M3 to M5 obstruction back around
-  every pin shape by the clearance of its layer: 0.018 um on M3, 0.031 um
-  beyond an M3 line end, and 0.072 um on M4 and M5. The last is the
-  wide-metal spacing, which applies because the technology LEF counts an
-  obstruction at its drawn width. A shape of a pin's net that such an
-  opening reaches joins the pin, and every other drawn shape near an opening
-  is given as obstruction, so no metal of the slice is left open. On M4 and
-  M5 the obstruction around keeps 1 nm off those shapes, so that they do not
-  merge with it into wide metal next to the pin. M1, M2 and M6, with the
-  reserved tracks, stay covered whole. The hand-off of release 1.0 still
-  holds the old abstract, and the top has not been routed against the new
-  one. Read with either abstract, the router's rule check of the release 1.0
-  top finds the same 10 markers from 1 um outside to 4 um inside the pin edge
-  of each slice, all between wires of the top.
+* The slice's abstract has signal pin shapes within the minimum spacing of
+  the cut-back obstruction at the inner side of the pin-edge band: 71 in
+  release 1.0 (M3 15, M4 52, M5 4, for example ``fill_data[131]`` on M3 and
+  M4) and 52 in release 1.1 (M3 8, M4 36, M5 8). A script that cut the M3
+  to M5 obstruction back around every pin shape by the clearance of its
+  layer (0.018 um on M3, 0.031 um beyond an M3 line end, 0.072 um on M4 and
+  M5) cleared every pin shape, but it had to join the wires of each pin's
+  net that the openings reached to the pin, and the pins then reached up to
+  72 um into the slice. The top's router went for those deep pin shapes:
+  global routing overflowed where the slices offer no track, and detailed
+  routing left 43 and 210 violations in two of four trial runs, M5 shorts
+  along the joined wires among them. The hand-off keeps the abstract of
+  release 1.0's script, and the item is open in ``signoff/pending``.
 * ``make check-abstract-l1d`` also reads the slice's abstract back beside the
   routed slice (``checks/slice_abstract_check.tcl``). It fails a signal pin
   shape within the layer's minimum spacing of an obstruction, within the
   wide-metal spacing of an obstruction part wider than 0.025 um, or with an
   end-of-line rule of the LEF broken at one of its line ends. It also fails a
   pin with no shape on the slice's edge, and a routed shape that the abstract
-  leaves open outside the pin of its own net. Run on the routed slice of
-  release 1.0, it fails the release abstract with 71 of 5,390 pin shapes at
-  the minimum spacing, 364 at the wide-metal spacing (M4 88, M5 276) and 18
-  at a line end, and with 1,677 open routed shapes. These are 551 M5 wires of
-  other nets, which the old slots uncovered by 1 nm, and 1,126 via pads of
-  the pins' own nets beyond the pin wires. The abstract that the new script
-  writes from the same database passes, with 0 of 7,416 pin shapes and 0 of
-  99,888 routed shapes near the open area. ``make check-abstract-fault``
+  leaves open outside the pin of its own net. On release 1.1 it fails with
+  52 of 4,942 pin shapes at the minimum spacing, 343 at the wide-metal
+  spacing and 12 at a line end, and with 2,183 routed shapes left open near
+  the band (M5 1,621, M3 562), so the own
+  checks fail on it (``signoff/pending``). ``make check-abstract-fault``
   plants an M3 obstruction 0.010 um beside the band wire of
-  ``fill_data[132]``, which the check refuses. The check takes the
-  parallel-edge condition of the M3 end-of-line rule as always met, does not
-  apply the corner spacing rules, and judges V3 and V4 by the default cut
-  spacing only.
+  ``fill_data[132]``, and passes when the check's count of pin shapes too
+  close to an obstruction rises by exactly one and nothing else changes. The
+  check takes the parallel-edge condition of the M3 end-of-line rule as
+  always met, does not apply the corner spacing rules, and judges V3 and V4
+  by the default cut spacing only.
 * The wires across the slice rows were judged for slew at SS. No crosstalk
   delay or noise analysis was run.
