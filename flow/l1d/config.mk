@@ -104,11 +104,12 @@ export CLOCK_TRUNK_BLOCKS = l1d_slice
 
 # ECO on the routed wires, ahead of the fillers: drivers upsized where a pin's slew at the slow corner
 # is over 0.27 ns (the 0.32 ns limit less the 15% by which sign-off's extraction read spine nets
-# slower than the flow's), cells sized on paths under 25 ps of setup slack, and a buffer ahead of each
+# slower than the flow's), cells sized on paths under 40 ps of setup slack, which keeps the l2_req_ready
+# paths at the release's +36 ps since the flow times as sign-off does, and a buffer ahead of each
 # endpoint whose hold slack on the router's extraction is under the 9 ps of the hold margin above
 export PRE_FILLCELL_TCL = $(L1D_SCRIPTS)/top_eco.tcl
 export ECO_SLEW_PS = 270
-export ECO_SETUP_PS = 25
+export ECO_SETUP_PS = 40
 export ECO_HOLD_PS = 9
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 

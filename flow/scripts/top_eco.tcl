@@ -51,6 +51,13 @@ proc eco_larger {master} {
 set_propagated_clock [all_clocks]
 eco_parasitics
 
+# the stage's constraints hold the port references that the tree stage chose. sign-off takes them
+# again from the mean clock arrival of the routed wires, where the l2_req_ready setup paths read 12 ps
+# less, so the constraints are read once more here.
+set ::clock_tree_built 1
+read_sdc $::env(L1D_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
 global_route -start_incremental
 set touched {}
 
