@@ -12,6 +12,16 @@ synth = "$top/synth/l1d.v"
 def = "$top/final/l1d.def"
 gds = "$top/final/l1d.gds"
 
+# the area target of release 1.1 and the cell power without macros, which the block's power target
+# counts (runs/hold_recovery.rst)
+[[goal]]
+figure = "placed_cells"
+max = 50000
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l1d_func.sdc"]

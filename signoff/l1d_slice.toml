@@ -6,6 +6,16 @@ synth = "build/l1d_slice/synth/l1d_slice.v"
 def = "build/l1d_slice/final/l1d_slice.def"
 gds = "build/l1d_slice/final/l1d_slice.gds"
 
+# the area target of release 1.1 and the cell power without macros, which the block's power target
+# counts (runs/hold_recovery.rst)
+[[goal]]
+figure = "placed_cells"
+max = 16000
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l1d_slice_func.sdc"]
