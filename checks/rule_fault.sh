@@ -56,12 +56,12 @@ level=l1d_slice
 def=$slice_def
 check_clean
 
-# a clock trunk wire of the root net moved from M6 to M3
+# a clock trunk wire of the root net, over 0.5 um long, moved from M6 to M3
 awk '
   /^    - clknet_0_clk_core / { inside = 1 }
   inside && !done && /NEW M6 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/ {
     split($0, field, /[ ()*]+/)
-    if (field[5] - field[4] > 2000 || field[4] - field[5] > 2000) {
+    if (field[6] - field[4] > 2000 || field[4] - field[6] > 2000) {
       sub(/NEW M6/, "NEW M3")
       done = 1
     }

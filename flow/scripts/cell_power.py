@@ -72,7 +72,9 @@ def level_power(name, cells_path, power_path):
             values = [float(row[c]) for c in COLUMNS]
         except ValueError:
             fail("%s line %d: a power value is not a number" % (power_path, number))
-        if not all(math.isfinite(v) and v >= 0.0 for v in values):
+        # a cell's internal power may be a little under zero, since Liberty's internal energy tables
+        # hold negative entries; the other parts and the total may not
+        if not all(math.isfinite(v) for v in values) or min(values[1:]) < 0.0:
             fail("%s line %d: a power value is negative or not finite" % (power_path, number))
         if abs(sum(values[:3]) - values[3]) > 1e-6 * max(values[3], 1e-9):
             fail("%s line %d: internal, switching and leakage do not add up to the total" % (power_path, number))
