@@ -358,3 +358,105 @@ the run record that holds the reports and the before-and-after figures.
      - Stated in Trentonite-L1D integration notes, section Power.
      - ``doc/integration.rst``
 
+Hold and area review
+====================
+
+Release 1.0 carried 43,368 hold buffers, 18% of the block's cells. Each cause below was confirmed or
+ruled out from the reports of release 1.0 and of the trial runs in ``runs/hold_recovery.rst``, which
+holds the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The hold margins (15 ps in the slice, 10 ps at the top, 18 ps in the
+       ECO stage) lay above what any measured difference asks. On release
+       1.0, sign-off's extraction read the slice's scan links at most
+       7.1 ps under the placement estimate, flat timing read the slice's
+       hold 1.3 ps under the slice alone, and sign-off read the top at most
+       8.9 ps under the router's extraction.
+     - medium
+     - HOLD_SLACK_MARGIN 8 ps in the slice and 9 ps at the top, ECO_HOLD_PS
+       9 ps, each with its source in the level's configuration.
+     - ``runs/hold_recovery.rst``
+   * - H2
+     - The router's hold repair also padded ends that already met the
+       margin: 332 buffers for 26 ends under it at the slice's global
+       route.
+     - medium
+     - The repair is kept to the ends under the margin
+       (``tools/hold_repair.tcl``).
+     - ``runs/hold_recovery.rst``
+   * - H3
+     - Scan links ran across clock groups in place order, so their hold
+       slack was set by skew. 3,098 of the slice's 4,746 ends under 15 ps
+       after the tree were scan links.
+     - medium
+     - Each chain is stitched again after the tree, leaf net by leaf net
+       from the latest arrival to the earliest
+       (``flow/scripts/scan_restitch.tcl``). Count, ends and balance are
+       kept, and the scan shift simulation passes through every chain.
+     - ``make scan-shift-l1d_slice scan-shift-l1d``
+   * - H4
+     - The slice timed its inputs with a minimum delay of 0 ps, while the
+       top's earliest routed arrival is 42.8 ps or more at FF.
+     - medium
+     - Minimum input delays from the top's routed arrivals less 20 ps
+       (``constraints/l1d_slice_budgets.rst``), checked across the
+       hierarchy by flat timing.
+     - ``make slice-input-arrivals``, ``make flat-timing``
+   * - H5
+     - Derate on divergent clock branches. After common-path removal the
+       derate of a scan link is 7.3 ps in the slice and 7.7 ps at the top
+       (medians at FF). A port has no common path with its capturing
+       register in the timer, so its derate covers both clock paths whole:
+       10.3 ps at the slice's inputs and 25.5 ps at the top's LSU inputs.
+     - low
+     - Ruled out as a separate fix. The new chain order puts most links
+       inside one leaf net, where the divergent part is the leaf wire, and
+       grouping registers under one gate would not shorten the port paths,
+       whose derate does not depend on the common part.
+     - ``runs/hold_recovery.rst``
+   * - H6
+     - The router's timer counts the tied inputs of a gate as switching
+       together. The timing model's ``l2_req_ready`` hold arc came out
+       5.2 ps above the routed netlist at SS, and the flow read the
+       ``l2_req_ready`` setup paths 17 ps better than sign-off.
+     - medium
+     - The flow and the views time by the library tables alone
+       (``tools/table_delays.tcl``).
+     - ``make handoff-checks``
+   * - H7
+     - The hold cells ``HB1xp67`` to ``HB4xp67`` were barred with the other
+       xp cells, so each LSU input took about three BUFx2 (3,740 hold
+       buffers after the top's tree in a trial run).
+     - low
+     - Freed for the hold repair alone. Freed for setup repair too, they
+       served as port and repair buffers on long wires and 106 pins of the
+       top went over the slew limit.
+     - ``runs/hold_recovery.rst``
+   * - H8
+     - The whole block's cell power at TT is held by the registers and the
+       clock trees (26.6 of 39.9 mW); the hold buffers took 0.66 mW in
+       release 1.0. In the slice of trial x6, the 657 registers on the
+       ungated clock took 1.25 uW each and the 4,904 behind the RTL's clock
+       gates 0.11 uW.
+     - low
+     - Open against release 1.1's 38.0 mW target after three attempts
+       (``signoff/pending``).
+     - ``runs/hold_recovery.rst``
+   * - H9
+     - The slice's abstract had 71 pin shapes within minimum spacing of the
+       cut-back obstruction. A cut-back around every pin shape cleared them
+       but joined the pins' own wires up to 72 um into the slice, and the
+       top's router overflowed or left violations on those deep shapes.
+     - low
+     - Open: the hand-off keeps the release 1.0 abstract script, and the
+       project's slice abstract check fails on it (``signoff/pending``).
+     - ``make check-abstract-l1d``

@@ -133,8 +133,8 @@ the spine. Setup uncertainty is 30 ps and hold uncertainty 8 ps. The two clocks
 are asynchronous, and each crossing between them inside the block goes through
 a two-flop synchronizer.
 
-The figures below are from the timing model sessions of the layout of
-record (``clock_figures.txt``), with no driving cell on the clock pins.
+The figures below are from the timing model sessions of release 1.1
+(``clock_figures.txt``), with no driving cell on the clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -144,29 +144,29 @@ record (``clock_figures.txt``), with no driving cell on the clock pins.
      - SS
      - FF
    * - ``clk_core`` at the block's 14,480 registers, late
-     - 408.0 to 445.2
-     - 250.4 to 274.4
+     - 388.0 to 434.0
+     - 237.5 to 275.3
    * - ``clk_core`` at the block's registers, early
-     - 356.0 to 387.8
-     - 220.0 to 239.5
+     - 340.1 to 378.4
+     - 208.6 to 241.4
    * - ``clk_core`` at the eight slices' clock pins, late
-     - 254.4 to 261.0
-     - 164.8 to 170.7
+     - 225.0 to 236.6
+     - 142.7 to 161.8
    * - ``clk_fabric`` at its 48 registers, late
-     - 156.8 to 157.8
-     - 105.6 to 106.5
+     - 187.4 to 188.2
+     - 128.7 to 129.5
    * - skew at the port registers: LSU, writeback, L2, AHB
-     - 15.1, 11.3, 27.9, 1.0
-     - 14.4, 5.9, 16.9, 0.9
+     - 13.3, 18.7, 37.4, 0.8
+     - 13.6, 14.8, 27.1, 0.8
 
-Inside each slice the clock takes another 162 to 178 ps at SS to its registers
+Inside each slice the clock takes another 166 to 188 ps at SS to its registers
 and macros (Trentonite-L1D specification, section Clocking). Across the
 hierarchy, with the SDC's driving cell on the clock pins, ``make check-clock``
-gives 460.4 ps of insertion and 37.2 ps of skew at SS, and 285.9 ps and
-27.9 ps at FF, against the 600 ps and 100 ps of the specification. The chip's clock tree must balance the block's neighbours on
-``clk_core`` against the latency at the port registers (mean 427.6 ps at SS
-for the LSU lanes), because the port budgets are counted from the clock edge
-at those registers.
+gives 447.5 ps of insertion and 43.8 ps of skew at SS, and 281.3 ps and
+37.3 ps at FF, against the 600 ps and 100 ps of the specification. The chip's
+clock tree must balance the block's neighbours on ``clk_core`` against the
+latency at the port registers (mean 406.3 ps at SS for the LSU lanes), because
+the port budgets are counted from the clock edge at those registers.
 
 
 Resets
@@ -428,9 +428,10 @@ The router's own extraction (``build/LEVEL/final/LEVEL.spef``) remains the one
 that the flow's timing and repairs read. It reads about 8% more capacitance
 than the sign-off's extraction and is no longer handed off.
 
-``make handoff`` was run on the release 1.0 layouts with these scripts. Each
-file it wrote equals sign-off's file of the same level and corner line for
-line, but for the date line. Total capacitance of the signal nets:
+``make handoff`` was run on the release 1.0 layouts with these scripts, and
+again on release 1.1. Each file it wrote equals sign-off's file of the same
+level and corner line for line, but for the date line. Total capacitance of
+the signal nets on the release 1.0 layouts:
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +493,7 @@ Timing model
 Each corner's model of either level is written by ``write_timing_model`` in a
 session of its own on the routed database, with the hand-off parasitics of the
 corner. The sessions time every arc by the library tables alone
-(``tools/view_timing.tcl``), as sign-off and the chip's timer do. The router's
+(``tools/table_delays.tcl``), as sign-off and the chip's timer do. The router's
 timer otherwise counts the inputs of a gate that are tied to one net as
 switching together and takes a few ps off that gate's delay. In the models of
 release 1.0 this put the hold of ``l2_req_ready`` 5.2 ps above the netlist at
@@ -502,8 +503,8 @@ hold of the slice's ``sweep_start`` 22.6 ps above it.
 The model check compares, for each port group, the model's setup and hold and
 its clock-to-output times with the routed netlist and the hand-off parasitics
 of the same corner, under the same loads and derates, and allows 5 ps, under
-the 8 ps of hold uncertainty. ``make handoff-checks`` on the release 1.0
-layouts with these scripts gave:
+the 8 ps of hold uncertainty. ``make handoff-checks`` on the layouts of
+release 1.1 gave:
 
 .. list-table::
    :header-rows: 1
@@ -513,17 +514,21 @@ layouts with these scripts gave:
      - ``l2_ready`` hold, netlist and model, ps
      - Result
    * - SS
-     - +0.94 (``l2_fill_ready`` clock to output, max)
-     - 299.07, 299.01
+     - +1.24 (``writeback`` clock to output, max)
+     - 259.74, 259.92
      - PASS
    * - TT
-     - -0.41 (``writeback`` clock to output, min)
-     - 228.45, 228.47
+     - +0.46 (``writeback`` clock to output, max)
+     - 202.07, 202.16
      - PASS
    * - FF
-     - +0.64 (``lsu_ready`` clock to output, max)
-     - 187.77, 187.82
+     - +0.58 (``l2_request`` clock to output, max)
+     - 169.00, 169.03
      - PASS
+
+On the release 1.0 layouts, the same scripts gave +0.94, -0.41 and +0.64 ps
+as the largest differences, where release 1.0's own models failed at SS
+(``l2_ready`` hold +5.22 ps).
 
 The model's setup and hold include the 5% on-chip variation derates. Its
 clock-to-output times do not, so the chip's timing must apply the same 5%
@@ -537,8 +542,9 @@ Known limits
 
 * The SRAM models have a typical corner only. The slow and fast corners
   derate their arcs by 10%, and their power is an estimate.
-* The hand-off of release 1.0 still holds the router's extraction and the
-  timing models written from it before the change of section Timing model.
+* The hand-off of release 1.0 holds the router's extraction and the timing
+  models written from it before the change of section Timing model. Release
+  1.1 hands off the extraction and models described here.
 * The model check judges the worst figure of each port group, not each port.
   In the models of release 1.0 the hold of ``l2_fill_valid`` (7.5 ps off at
   SS) and the setup of ``ahb_hwdata[0]`` (5.8 ps) were not the worst of their

@@ -212,3 +212,103 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 0
      - 9,768
      - ECO stage with setup sizing and 18 ps of hold, layout of record
+   * - l1d_slice
+     - x4
+     - sign-off
+     - +80.9 (sign-off)
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - -
+     - hold repair kept to the ends under the 8 ps margin: 49 hold buffers
+   * - l1d_slice
+     - x6
+     - sign-off
+     - +186.3 (sign-off)
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - -
+     - setup margin 100 ps
+   * - l1d_slice
+     - 1.1
+     - sign-off
+     - +142.1 (sign-off)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,045
+     - layout of release 1.1: table delays, hold cells for hold repair alone, 70 hold buffers
+   * - l1d
+     - y2
+     - sign-off
+     - +50.0 (sign-off)
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - -
+     - hold cells free in the whole flow: 43 pins over the slew limit
+   * - l1d
+     - y4
+     - sign-off
+     - +32.2 (sign-off)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - -
+     - hold cells free in the repair steps: 106 pins over the slew limit
+   * - l1d
+     - y5
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 210
+     - -
+     - slice abstract cut back around every pin shape; shorts on the joined wires
+   * - l1d
+     - y6
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 43
+     - -
+     - the same without hold cells
+   * - l1d
+     - y7
+     - sign-off
+     - +22.1 (sign-off)
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - -
+     - hold cells for hold repair alone: slew met
+   * - l1d
+     - w1
+     - global route
+     - -
+     - -
+     - -
+     - 4,055
+     - -
+     - -
+     - table delays with the cut-back slice abstract: overflow into the slices
+   * - l1d
+     - 1.1
+     - sign-off
+     - +22.1 (sign-off)
+     - 0
+     - +4.8
+     - 589
+     - 0
+     - 8,976
+     - layout of release 1.1: ECO reads the constraints again, sizes paths under 40 ps
