@@ -80,7 +80,7 @@ pictures:
 
 # the global router's overflow over the top's floorplan, from the routed top's global-route report
 congestion-map:
-	mkdir -p doc/images
+	mkdir -p doc/images build/pictures
 	$(PYTHON_EXE) flow/scripts/congestion_map.py build/l1d/final/l1d.def build/l1d_slice/abstract/l1d_slice.lef \
 	  build/l1d/flow/reports/asap7/l1d/base/congestion.rpt build/pictures/l1d_congestion.png
 	convert build/pictures/l1d_congestion.png -resize 560x doc/images/l1d_congestion.png
