@@ -2,8 +2,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``9454ff5``; later commits change documents, a test's planted fault and a report
-script only. It recovers the hold buffers and area of release 1.0
+Release 1.1 is commit ``9454ff5``; later commits change documents, a test's planted fault, a report
+script and the make target of the congestion map only. It recovers the hold buffers and area of release 1.0
 (``runs/hold_recovery.rst``), hands off the sign-off's extraction as SPEF, and writes timing models that
 pass the model check at every corner. The release run cloned that commit into a new folder, linked its
 ``build/`` to an empty folder under ``/var/cache``, and ran::
