@@ -10,7 +10,7 @@ mkdir -p "$(dirname "$REPORT")" "$(dirname "$PENDING")"
 if [ ! -f "$DEF" ]; then
   echo "FAIL database: $DEF is missing"
   touch "$PENDING"
-  grep -Ev "^rulecheck_$1_(clock_trunk|reserved_tracks|padding|database)\s" "$PENDING" > "$PENDING.new" || true
+  grep -Ev "^rulecheck_$1_(clock_trunk|reserved_tracks|padding|barred_cells|database)\s" "$PENDING" > "$PENDING.new" || true
   echo "rulecheck_$1_database  no routed database at $DEF" >> "$PENDING.new"
   mv "$PENDING.new" "$PENDING"
   exit 1

@@ -466,6 +466,63 @@ verdict padding [expr {$site_width > 0 && [llength $padded] > 0 && $unpadded == 
   "$unpadded cells with five or more signal pins lack a free site beside them"
 set padding_examples $examples
 
+# barred cells: every master that the flow's list bars, unless the list gives a reason for it
+set barred_file [expr {[info exists ::env(BARRED_CELLS)] ? $::env(BARRED_CELLS) : "flow/barred_cells.txt"}]
+set bars {}
+set allows {}
+if {[file readable $barred_file]} {
+  set handle [open $barred_file]
+  foreach row [split [read $handle] \n] {
+    set words [regexp -inline -all {\S+} $row]
+    switch -- [lindex $words 0] {
+      bar { lappend bars [lindex $words 1] }
+      allow {
+        if {[llength $words] < 3} {
+          error "$barred_file: no reason given for [lindex $words 1]"
+        }
+        lappend allows [lindex $words 1]
+      }
+    }
+  }
+  close $handle
+}
+set barred [dict create]
+set allowed [dict create]
+set barred_examples {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  set matched 0
+  foreach pattern $bars {
+    if {[string match $pattern $name]} {
+      set matched 1
+      break
+    }
+  }
+  if {!$matched} continue
+  set reason ""
+  foreach pattern $allows {
+    if {[string match $pattern $name]} {
+      set reason $pattern
+      break
+    }
+  }
+  if {$reason ne ""} {
+    dict incr allowed $reason
+    continue
+  }
+  regsub {_ASAP7.*} $name {} family
+  dict incr barred $family
+  if {[llength $barred_examples] < 20} {
+    lappend barred_examples "  [$inst getName] $name"
+  }
+}
+set barred_count [tcl::mathop::+ 0 {*}[dict values $barred]]
+verdict barred_cells [expr {[llength $bars] > 0 && $barred_count == 0}] \
+  [format "%d barred cells without a reason in %s%s; with a reason: %s" $barred_count $barred_file \
+    [expr {$barred_count ? " ([join [lmap {family count} $barred { format "%s %d" $family $count }] {, }])" : ""}] \
+    [expr {[dict size $allowed] ? [join [lmap {pattern count} $allowed { format "%s %d" $pattern $count }] {, }] : "none"}]] \
+  "$barred_count barred cells without a reason in $barred_file"
+
 # report
 set report [open $report_file w]
 puts $report "rule check of $level on $def_file"
@@ -474,7 +531,8 @@ foreach line $lines {
   puts $report $line
 }
 foreach {title examples} [list "clock trunk shapes below [lindex $trunk_layers 0]" $clock_examples \
-    "shapes on reserved $reserved_layer tracks" $track_examples "cells without padding" $padding_examples] {
+    "shapes on reserved $reserved_layer tracks" $track_examples "cells without padding" $padding_examples \
+    "barred cells without a reason" $barred_examples] {
   if {[llength $examples]} {
     puts $report ""
     puts $report "first $title:"
@@ -488,7 +546,7 @@ set kept {}
 if {[file exists $pending_file]} {
   set handle [open $pending_file]
   foreach row [split [read -nonewline $handle] \n] {
-    if {![regexp "^rulecheck_${level}_(clock_trunk|reserved_tracks|padding|database)\\s" $row]} {
+    if {![regexp "^rulecheck_${level}_(clock_trunk|reserved_tracks|padding|barred_cells|database)\\s" $row]} {
       lappend kept $row
     }
   }

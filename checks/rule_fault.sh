@@ -22,7 +22,7 @@ verdicts_except() {
 # the clean database, for the counts each fault must raise
 check_clean() {
   run_check clean_$level "$def"
-  for item in clock_trunk reserved_tracks padding; do
+  for item in clock_trunk reserved_tracks padding barred_cells; do
     if [ -z "$(count_of clean_$level $item)" ]; then
       echo "RULE FAULT FAIL: the check gave no $item count on the clean $level database"
       exit 1
@@ -110,6 +110,12 @@ awk -v x=$((x + width)) -v y=$y -v orient=$orient '
   { print }
 ' "$def" > $work/padding.def
 expect_fault padding padding "a scan flop placed against its neighbour"
+
+# an inverter given the barred master of the next smaller drive
+inverter=$(grep -m1 -o '^    - [^ ]* INVx1_ASAP7_75t_R ' "$def" | awk '{ print $2 }')
+awk -v name="$inverter" '$1 == "-" && $2 == name && $3 == "INVx1_ASAP7_75t_R" { sub(/INVx1_ASAP7_75t_R/, "INVxp67_ASAP7_75t_R") } { print }' \
+  "$def" > $work/barred.def
+expect_fault barred barred_cells "an inverter with the barred master INVxp67"
 
 # at the top, a 2 um signal wire on the reserved M7 track at x = 0.208 + 0.256 * 100 um
 if [ -n "$top_def" ]; then

@@ -40,6 +40,7 @@ export L1D_SPINE_HEIGHT = 100
 export L1D_CHANNEL_WIDTH = 10
 # local m6 track index, modulo 4, that the slice keeps free
 export L1D_SLICE_M6_RESERVED = 0
+export PRE_FLOORPLAN_TCL = $(L1D_SCRIPTS)/barred_cells.tcl
 export POST_FLOORPLAN_TCL = $(L1D_SCRIPTS)/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -75,7 +76,7 @@ export L2_PIN_SPAN = 300
 export POST_GLOBAL_PLACE_TCL = $(L1D_SCRIPTS)/top_port_buffers.tcl
 export PRE_RESIZE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(L1D_SCRIPTS)/top_pre_place_repair.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

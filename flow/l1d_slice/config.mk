@@ -33,6 +33,7 @@ export LAYER_PARASITICS_FILE = $(SLICE_HOOKS)/slice_parasitics.tcl
 export DIE_AREA = 0 0 93.312 186.624
 export CORE_AREA = 1.08 1.08 92.232 185.544
 export FASTROUTE_TCL = $(SLICE_HOOKS)/slice_routing.tcl
+export PRE_FLOORPLAN_TCL = $(SLICE_HOOKS)/barred_cells.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_HOOKS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_HOOKS)/slice_macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08

@@ -10,6 +10,7 @@ import argparse
 import collections
 import concurrent.futures
 import csv
+import fnmatch
 import gzip
 import importlib.util
 import os
@@ -342,6 +343,43 @@ def breakdown(level, stages):
                         ["stage", "new master", "area change um2", "synthesis cells removed",
                          "synthesis cells off their floorplan master"], body))
     return counts, output
+
+
+# the flow's barred masters (flow/barred_cells.txt) by family and stage, those that the list allows apart
+def barred_cells(level, stages):
+    path = os.path.join(ROOT, "flow", "barred_cells.txt")
+    if not os.path.exists(path):
+        fail("missing " + path)
+    bars, allows = [], []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "bar":
+                bars.append(words[1])
+            elif words and words[0] == "allow":
+                allows.append(words[1])
+    if not bars:
+        fail(path + " bars no cell")
+    names = list(stages)
+    counts = collections.defaultdict(collections.Counter)
+    for stage in names:
+        for row in stages[stage]:
+            master = row["master"]
+            if not any(fnmatch.fnmatchcase(master, pattern) for pattern in bars):
+                continue
+            allowed = [pattern for pattern in allows if fnmatch.fnmatchcase(master, pattern)]
+            family = re.sub(r"_ASAP7.*", "", master)
+            counts[(1, allowed[0]) if allowed else (0, family)][stage] += 1
+    body = []
+    for kind in (0, 1):
+        keys = sorted(key for key in counts if key[0] == kind)
+        for key in keys:
+            label = key[1] if kind == 0 else "%s (allowed)" % key[1]
+            body.append([label] + [counts[key][stage] for stage in names])
+        if kind == 0:
+            body.append(["barred, without a reason"] + [sum(counts[key][stage] for key in keys) for stage in names])
+    return table("Barred cells of %s by family and stage (flow/barred_cells.txt)" % level,
+                 ["family"] + [SHOWN[stage] for stage in names], body)
 
 
 def interfaces(level, stages):
@@ -682,6 +720,7 @@ def main():
 
     stages = stage_tables(args, LEVELS[args.level]["stages"])
     counts, text = breakdown(args.level, stages)
+    text.append(barred_cells(args.level, stages))
     text.append(interfaces(args.level, stages))
     paths = hold_tables(args)
     records, corner_rows, group_rows, group_area, flagged = hold_report(args.level, stages, paths, margins)

@@ -9,6 +9,7 @@ set eco_slew $::env(ECO_SLEW_PS)
 set eco_hold $::env(ECO_HOLD_PS)
 set block [ord::get_db_block]
 set ::dont_use_patterns $::env(DONT_USE_CELLS)
+set_dont_use $::dont_use_patterns
 
 proc eco_parasitics {} {
   define_process_corner -ext_model_index 0 X
