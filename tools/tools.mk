@@ -17,9 +17,10 @@ GATESYN = gatesyn
 LAYPNR = $(shell command -v laypnr)
 OPENROAD = openroad
 
-# the platform sets its own list unconditionally, so this one goes on the command line. DFFHQx4 has no
-# scan twin. the SDFH flops stay free, so that repair can size the scan flops that the floorplan swaps in.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG*
+# the barred cells of flow/barred_cells.txt. the platform sets its own list unconditionally, so this one
+# goes on the command line. the SDFH flops stay free, so that repair can size the scan flops that the
+# floorplan swaps in.
+FLOW_DONT_USE := $(shell sed -n 's/^bar //p' $(PROJECT_ROOT)/flow/barred_cells.txt)
 
 # the tree builder spends skew on setup unless a limit bounds it. the slice's budget is 300 ps of
 # insertion, and its registers and macros should lie within 30 ps of each other. the sink slew aim at

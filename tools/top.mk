@@ -17,7 +17,7 @@ SLICE_LIB ?= $(SLICE_VIEWS)/l1d_slice_slow.lib
 
 GATESYN = gatesyn
 LAYPNR = $(shell command -v laypnr)
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG*
+FLOW_DONT_USE := $(shell sed -n 's/^bar //p' $(PROJECT_ROOT)/flow/barred_cells.txt)
 
 # the tree balances the top's registers against the slices' own insertion, which their Liberty gives.
 # the skew bound keeps the builder from spending skew on setup, and the sink slew aim at the slow
