@@ -97,7 +97,7 @@ own-checks:
 	status=0; \
 	for target in check-rules-l1d_slice check-rules-l1d check-shares check-clock check-faults \
 	  scan-shift-l1d_slice scan-shift-l1d reset-x-l1d_slice reset-x-l1d flat-timing scan-faults \
-	  handoff-checks check-abstract-fault check-model-fault check-sdc-fault; do \
+	  handoff-checks check-abstract-fault check-model-fault check-sdc-fault check-edge-spacing check-edge-spacing-fault; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -191,7 +191,10 @@ handoff-sdc:
 
 # SIGNOFF_FLAGS=--release applies the release bars to both whole runs
 SIGNOFF_FLAGS ?=
+# both verdicts and every own check run whatever the first gives, and the status is non-zero if any failed
 signoff: handoff
-	$(SIGNOFF) run signoff/l1d_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_slice.full
-	$(SIGNOFF) run signoff/l1d.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d.full
-	$(MAKE) own-checks
+	status=0; \
+	$(SIGNOFF) run signoff/l1d_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_slice.full || status=1; \
+	$(SIGNOFF) run signoff/l1d.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d.full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -57,8 +57,7 @@ check-abstract-l1d:
 
 # an M7 obstruction on the track at x = 0.208 + 0.256 * 100 um, an M6 one over slice 0 on the track at
 # y = 0.016 + 0.256 * 1200 um, an M5 one 0.012 um beside the pin l2_req_valid, within the spacing, and
-# in the slice's abstract an M3 one 0.010 um beside the band wire of the pin fill_data[132], which must
-# raise the slice check's count of pin shapes too close to an obstruction by one and change nothing else
+# in the slice's abstract one fault for each item of its check (checks/slice_abstract_fault.sh)
 check-abstract-fault:
 	mkdir -p $(CHECK_WORK)/abstract_fault
 	status=0; \
@@ -92,25 +91,7 @@ check-abstract-fault:
 	else \
 	  echo "ABSTRACT FAULT FAIL: the check missed an M5 obstruction at ($$rect) beside the pin l2_req_valid (exit $$code)"; status=1; \
 	fi; \
-	rect=$$(awk '$$1 == "PIN" && $$2 == "fill_data[132]" { pin = 1 } pin && $$1 == "LAYER" { layer = $$2 } \
-	  pin && layer == "M3" && $$1 == "RECT" && $$5 - $$3 > 0.5 { printf "%.3f %.3f %.3f %.3f", $$4 + 0.010, ($$3 + $$5) / 2 - 0.05, $$4 + 0.028, ($$3 + $$5) / 2 + 0.05; exit } \
-	  pin && $$1 == "END" { exit }' $(CHECK_SLICE_LEF)); \
-	awk -v rect="$$rect" '{ print } $$1 == "OBS" { print "    LAYER M3 ;"; print "     RECT  " rect " ;" }' \
-	  $(CHECK_SLICE_LEF) > $(CHECK_WORK)/abstract_fault/l1d_slice.lef; \
-	SLICE_LEF=$(CHECK_SLICE_LEF) SLICE_DEF=$(CHECK_SLICE_DEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
-	  openroad -exit -no_init -threads 2 checks/slice_abstract_check.tcl > $(CHECK_WORK)/abstract_fault/slice_base.log 2>&1; \
-	SLICE_LEF=$(CHECK_WORK)/abstract_fault/l1d_slice.lef SLICE_DEF=$(CHECK_SLICE_DEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
-	  openroad -exit -no_init -threads 2 checks/slice_abstract_check.tcl > $(CHECK_WORK)/abstract_fault/slice_pin.log 2>&1; \
-	code=$$?; \
-	base=$$(sed -n 's/^[A-Z]* slice_pin_spacing: \([0-9]*\) of.*/\1/p' $(CHECK_WORK)/abstract_fault/slice_base.log); \
-	planted=$$(sed -n 's/^FAIL slice_pin_spacing: \([0-9]*\) of.*/\1/p' $(CHECK_WORK)/abstract_fault/slice_pin.log); \
-	others() { grep -E '^(PASS|FAIL) ' $$1 | grep -v ' slice_pin_spacing: ' | sed 's/ (.*//'; }; \
-	if [ -n "$$rect" ] && [ -n "$$base" ] && [ $$code -eq 1 ] && [ "$$planted" = "$$((base + 1))" ] && \
-	   [ "$$(others $(CHECK_WORK)/abstract_fault/slice_base.log)" = "$$(others $(CHECK_WORK)/abstract_fault/slice_pin.log)" ]; then \
-	  echo "ABSTRACT FAULT PASS: the slice check refused an M3 obstruction at ($$rect) beside the pin fill_data[132] ($$base pin shapes too close without it, $$planted with it)"; \
-	else \
-	  echo "ABSTRACT FAULT FAIL: the slice check missed an M3 obstruction at ($$rect) beside the pin fill_data[132] (exit $$code)"; status=1; \
-	fi; \
+	checks/slice_abstract_fault.sh $(CHECK_SLICE_LEF) $(CHECK_SLICE_DEF) $(CHECK_WORK)/abstract_fault || status=1; \
 	exit $$status
 
 # the top's timing model at each corner against the routed netlist with the hand-off parasitics of that
@@ -171,3 +152,25 @@ check-sdc-fault:
 	  fi; \
 	done; \
 	exit $$status
+
+# the routed top's wires against the slices' obstructions: none within the layer's least spacing, and
+# the count under the wide-metal spacing, which shows the router taking each obstruction at its
+# DESIGNRULEWIDTH. the fault adds a 2 um M4 wire over slice 0, which must fail it.
+.PHONY: check-edge-spacing check-edge-spacing-fault
+check-edge-spacing:
+	SLICE_LEF=$(CHECK_SLICE_LEF) DEF=$(CHECK_TOP_DEF) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  openroad -exit -no_init -threads 2 checks/edge_spacing.tcl | grep -E '^(PASS|FAIL) edge_spacing'
+
+check-edge-spacing-fault:
+	mkdir -p $(CHECK_WORK)/edge_fault
+	awk '/^NETS / { nets = 1 } nets && /^    - / { clock = / USE CLOCK/ } \
+	  nets && !done && !clock && /^      \+ ROUTED / { print; print "      NEW M4 ( 53600 384912 ) ( 55600 * )"; done = 1; next } { print }' \
+	  $(CHECK_TOP_DEF) > $(CHECK_WORK)/edge_fault/l1d.def
+	SLICE_LEF=$(CHECK_SLICE_LEF) DEF=$(CHECK_WORK)/edge_fault/l1d.def FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  openroad -exit -no_init -threads 2 checks/edge_spacing.tcl > $(CHECK_WORK)/edge_fault/check.log 2>&1; \
+	code=$$?; rm -f $(CHECK_WORK)/edge_fault/l1d.def; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL edge_spacing: [1-9]' $(CHECK_WORK)/edge_fault/check.log; then \
+	  echo "EDGE SPACING FAULT PASS: the check refused an M4 wire over slice 0"; \
+	else \
+	  echo "EDGE SPACING FAULT FAIL: the check missed an M4 wire over slice 0 (exit $$code)"; exit 1; \
+	fi

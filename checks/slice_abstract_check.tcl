@@ -95,9 +95,18 @@ foreach mterm [$master getMTerms] {
     }
   }
 }
+# an obstruction with a DESIGNRULEWIDTH counts at that width in the wide-metal rule, since LEF says so
 set obstructions [dict create]
+set drawn_width [dict create]
+set rule_width [dict create]
 foreach box [$master getObstructions] {
-  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict lappend obstructions [[$box getTechLayer] getName] $rect
+  if {[$box getDesignRuleWidth] < 0} {
+    dict lappend drawn_width [[$box getTechLayer] getName] $rect
+  } else {
+    dict lappend rule_width [[$box getTechLayer] getName] [list {*}$rect [$box getDesignRuleWidth]]
+  }
 }
 if {![llength $pin_names] || ![dict size $obstructions]} {
   verdict slice_inputs 0 "[llength $pin_names] signal pins and [dict size $obstructions] obstruction layers in $::env(SLICE_LEF)"
@@ -265,8 +274,9 @@ proc end_breaks {width rects rules} {
 }
 
 # pin clearance, shape by shape, with three rules: the layer's minimum spacing to any obstruction, the
-# wide-metal spacing where the obstruction or the pin is wider than the table's first width, and the
-# end-of-line rules at each line end. distances are corner to corner, measured straight.
+# wide-metal spacing where the obstruction or the pin is wider than the table's first width (an
+# obstruction by its DESIGNRULEWIDTH where it has one), and the end-of-line rules at each line end.
+# distances are corner to corner, measured straight.
 set layer_names [lsort -unique [concat [dict keys $pin_shapes] [dict keys $obstructions]]]
 set counts [dict create spacing {} wide {} line_end {}]
 set examples [dict create spacing {} wide {} line_end {}]
@@ -281,9 +291,20 @@ foreach name $layer_names {
   set wide [dict get $rules wide]
   set wide_bins [dict create]
   set wide_pins [dict create]
-  if {$wide && [llength $rects]} {
-    set shrink [expr {($wide - 1) / 2}]
-    set wide_bins [bin_rects [set_rects [odb::bloatSet [odb::shrinkSet [rect_set $rects] $shrink] $shrink]]]
+  set shrink [expr {($wide - 1) / 2}]
+  if {$wide} {
+    set wide_rects {}
+    if {[dict exists $drawn_width $name]} {
+      set wide_rects [set_rects [odb::bloatSet [odb::shrinkSet [rect_set [dict get $drawn_width $name]] $shrink] $shrink]]
+    }
+    if {[dict exists $rule_width $name]} {
+      foreach rect [dict get $rule_width $name] {
+        if {[lindex $rect 4] >= $wide} {
+          lappend wide_rects [lrange $rect 0 3]
+        }
+      }
+    }
+    set wide_bins [bin_rects $wide_rects]
   }
   set reach 2
   foreach rule [concat [dict get $rules line_ends] [dict get $rules keep_outs]] {
@@ -373,7 +394,7 @@ foreach pin $pin_names {
   }
 }
 verdict slice_pin_access [expr {![llength $away]}] \
-  [format "%d of %d signal pins with a shape on the slice's edge (%s)%s" [expr {[llength $pin_names] - [llength $away]}] \
+  [format "%d of %d signal pins without a shape on the slice's edge (on the edge: %s)%s" [llength $away] \
     [llength $pin_names] [join [lmap {edge count} $edges { format "%s %d" $edge $count }] {, }] \
     [expr {[llength $away] ? ": none for [join [lrange $away 0 4] {, }]" : ""}]]
 
@@ -392,7 +413,9 @@ set die_set [odb::newSetFromRect 0 0 $die_x $die_y]
 set open_sets [dict create]
 set open_boxes [dict create]
 set pin_sets [dict create]
-foreach name $layer_names {
+# every routing layer counts, so that a layer missing from the obstruction is open whole
+set routing_names [lmap layer [$tech getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
+foreach name $routing_names {
   set layer [$tech findLayer $name]
   if {[$layer getType] ne "ROUTING"} continue
   set open [expr {[dict exists $obstructions $name] ? [odb::subtractSet $die_set [rect_set [dict get $obstructions $name]]] : $die_set}]

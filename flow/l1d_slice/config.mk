@@ -42,10 +42,21 @@ export PDN_TCL = $(SLICE_HOOKS)/slice_pdn.tcl
 export POST_PDN_TCL = $(SLICE_HOOKS)/slice_pdn_m6.tcl
 
 # pins
+# every signal pin is a stub on M5 at the south edge, two tracks from the next, and every second one
+# is shorter. the band below SLICE_PIN_OPEN holds nothing of the slice but the stubs, so the top reaches
+# a stub on any layer from M2 to M6 there. above it, the slice's wire leaves the stub by a via down to
+# M4 within SLICE_PIN_END_CLOSE of its end and goes on by M3, and M5 holds nothing else within its
+# spacing of a stub or SLICE_PIN_END_GAP past its end, which the end-of-line rules of M5 fit into
+# (integration notes, section Slice abstract).
 export IO_PLACER_H = M4
-export IO_PLACER_V = M3 M5
+export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(SLICE_HOOKS)/slice_pins.tcl
 export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
+export SLICE_PIN_LENGTH = 0.6
+export SLICE_PIN_OPEN = 0.4
+export SLICE_PIN_STAGGER = 0.096
+export SLICE_PIN_END_GAP = 0.096
+export SLICE_PIN_END_CLOSE = 0.036
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -80,3 +91,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_HOOKS)/slice_pre_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_HOOKS)/slice_post_route.tcl

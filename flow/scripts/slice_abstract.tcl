@@ -2,113 +2,71 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 
 # the pin edge
-# the abstract above covers each routing layer whole, pins included, so a wire of the level above that
-# lands on a pin at the south edge touches the obstruction beside and behind the pin, which the
-# routing check reports as shorts and spacing misses. the band along the south edge, below the first
-# row, holds only the pins' own wires and a few others, so there the abstract gives the drawn shapes
-# instead: the wires of each pin's net as part of the pin, and every other shape as obstruction. a pin's
-# wire that runs on past the band is given whole, to its real end, and the obstruction above the band
-# leaves it a slot of the layer's spacing at its sides and of its end-of-line keep-out beyond its end,
-# so that no line end is made where the drawn wire has none.
+# the abstract above covers each layer whole, pins included, so a wire of the level above that lands
+# on a pin stub would touch the obstruction beside and behind it. the slice routes nothing of its own
+# in the band along the south edge, and on the pin layer nothing within its spacing of a stub or
+# SLICE_PIN_END_GAP past a stub's end, up to a track pitch beyond the longest stub's gap
+# (slice_pin_edge.tcl). so each obstruction starts at SLICE_PIN_OPEN, and on the pin layer keeps a
+# track pitch from each stub's sides and SLICE_PIN_END_GAP from its end. every obstruction stands for
+# wires of the layer's least width, which DESIGNRULEWIDTH states, since the level above would otherwise
+# keep the wide-metal spacing from it.
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set band [expr {round(1.0 * $unit)}]
-if {[[$block getCoreArea] yMin] <= $band} {
-  error "the pin-edge band of [expr {$band / double($unit)}] um reaches the first row"
-}
+set open [expr {round($::env(SLICE_PIN_OPEN) * $unit)}]
+set length [expr {round($::env(SLICE_PIN_LENGTH) * $unit)}]
+set gap [expr {round($::env(SLICE_PIN_END_GAP) * $unit)}]
 
-# a shape clipped to the band, as {layer x0 y0 x1 y1}, or nothing. a pin's shape that reaches past the
-# band (whole = 1) is kept whole, and its slot is noted.
-set margins [dict create M1 {0.018 0.031} M2 {0.018 0.031} M3 {0.018 0.031} M4 {0.025 0.048} M5 {0.025 0.048} \
-  M6 {0.033 0.048}]
-set slots [dict create]
-# only the layers of the pins and of the vias between them open at the band. M1, M2 and M6 stay whole,
-# so that the level above reaches the pins and runs no wire of its own along the band.
-set open_layers {M3 V3 M4 V4 M5}
-proc band_rect {layer x0 y0 x1 y1 {whole 0}} {
-  upvar #0 band band die die margins margins slots slots unit unit open_layers open_layers
-  if {$layer ni $open_layers} {
-    return {}
-  }
-  set x0 [expr {max($x0, [$die xMin])}]
-  set x1 [expr {min($x1, [$die xMax])}]
-  set y0 [expr {max($y0, [$die yMin])}]
-  if {$whole && $y1 > $band && $y0 < $band && [dict exists $margins $layer]} {
-    lassign [dict get $margins $layer] side end
-    set side [expr {round($side * $unit)}]
-    set end [expr {round($end * $unit)}]
-    dict lappend slots $layer [list [expr {$x0 - $side}] [expr {$x1 + $side}] [expr {$y1 + $end}]]
-    return [list [list $layer $x0 $y0 $x1 $y1]]
-  }
-  set y1 [expr {min($y1, $band)}]
-  if {$x0 >= $x1 || $y0 >= $y1} {
-    return {}
-  }
-  return [list [list $layer $x0 $y0 $x1 $y1]]
-}
-
-proc via_rects {via x y {whole 0}} {
-  set rects {}
-  foreach box [$via getBoxes] {
-    lappend rects {*}[band_rect [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $whole]
-  }
-  return $rects
-}
-
-# band shapes by pin, and the others
-set pin_of_net [dict create]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set pin_of_net [$net getName] [$bterm getName]
-  }
-}
+# stubs by layer. the via by which the router leaves a stub overhangs its end a little, so each pin's
+# shape in the abstract reaches over the metal of its own net that touches the stub, which must end
+# short of the stub's gap.
+set stubs [dict create]
 set pin_rects [dict create]
-set obstruction_rects {}
 set shape [odb::dbShape]
-foreach net [$block getNets] {
-  set rects {}
-  set whole [dict exists $pin_of_net [$net getName]]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape yMin] >= $band} continue
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          error "net [$net getName] has a generated via in the pin-edge band"
-        }
-        lassign [$shape getViaXY] x y
-        lappend rects {*}[via_rects $via $x $y $whole]
-      } else {
-        lappend rects {*}[band_rect [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $whole]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+      dict lappend stubs [$layer getName] [list $left $right $top]
+      set wire [[$bterm getNet] getWire]
+      if {$wire eq "NULL"} {
+        error "pin [$bterm getName] has no wire"
       }
+      set rects {}
+      set iterator [odb::dbWireShapeItr]
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          foreach via_box [[$shape getTechVia] getBoxes] {
+            if {[$via_box getTechLayer] eq $layer} {
+              lappend rects [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] \
+                [expr {$y + [$via_box yMax]}]]
+            }
+          }
+        } elseif {[$shape getTechLayer] eq $layer} {
+          lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+      set reach $top
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$x0 > $right || $x1 < $left || $y0 > $top} continue
+        if {$x0 < $left || $x1 > $right || $y1 > $top + $gap - [$layer getSpacing]} {
+          error "the wire of pin [$bterm getName] leaves its stub at ([join $rect { }])"
+        }
+        set reach [expr {max($reach, $y1)}]
+      }
+      dict set pin_rects [$bterm getName] [list [$layer getName] $left $bottom $right $reach]
     }
   }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box yMin] >= $band} continue
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          error "net [$net getName] has a generated supply via in the pin-edge band"
-        }
-        lassign [$box getViaXY] x y
-        lappend rects {*}[via_rects $via $x $y]
-      } else {
-        lappend rects {*}[band_rect [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  if {[dict exists $pin_of_net [$net getName]]} {
-    dict lappend pin_rects [dict get $pin_of_net [$net getName]] {*}$rects
-  } else {
-    lappend obstruction_rects {*}$rects
-  }
+}
+set band_end [expr {$length + $gap + [[$tech findLayer [lindex [dict keys $stubs] 0]] getPitch]}]
+if {[[$block getCoreArea] yMin] <= $band_end} {
+  error "the pin edge of [expr {$band_end / double($unit)}] um reaches the first row"
 }
 
 # supply pins
@@ -165,22 +123,51 @@ proc supply_segments {name words unit} {
   return $lines
 }
 
-proc lef_rect {rect unit} {
-  lassign $rect layer x0 y0 x1 y1
-  return [list "      LAYER $layer ;" [format "        RECT  %.3f %.3f %.3f %.3f ;" \
-    [expr {$x0 / double($unit)}] [expr {$y0 / double($unit)}] [expr {$x1 / double($unit)}] [expr {$y1 / double($unit)}]]]
-}
-
-# the abstract again: band shapes added to each pin's port, and each obstruction that covers a routing
-# layer whole cut back to the band's top, with the band's other shapes below it
-set routing_layers {}
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    lappend routing_layers [$layer getName]
+# the abstract again: the supply pins in segments, and one obstruction a layer, with the cut layers from
+# V1 to V5 added
+set obstruction_layers {}
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  if {[$layer getType] eq "CUT" && [regexp {^V[1-5]$} $name]} {
+    lappend obstruction_layers $name
   }
 }
-set cut_back [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($unit)}] [expr {$band / double($unit)}] \
-  [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
+proc um {value} {
+  global unit
+  format %.3f [expr {$value / double($unit)}]
+}
+
+proc obstruction {name} {
+  global tech die open stubs
+  set layer [$tech findLayer $name]
+  set lines [list "    LAYER $name ;"]
+  if {[$layer getType] eq "ROUTING"} {
+    set lines [list "    LAYER $name DESIGNRULEWIDTH [um [$layer getWidth]] ;"]
+  }
+  if {![dict exists $stubs $name]} {
+    lappend lines "     RECT  [um [$die xMin]] [um $open] [um [$die xMax]] [um [$die yMax]] ;"
+    return $lines
+  }
+
+  # a pin layer: whole above the band, beside the stubs a track pitch off, and above each stub's gap
+  global gap band_end
+  lappend lines "     RECT  [um [$die xMin]] [um $band_end] [um [$die xMax]] [um [$die yMax]] ;"
+  set side [$layer getPitch]
+  set spacing [$layer getSpacing]
+  set left [$die xMin]
+  foreach stub [lsort -integer -index 0 [dict get $stubs $name]] {
+    lassign $stub stub_left stub_right stub_top
+    if {$stub_left - $side > $left} {
+      lappend lines "     RECT  [um $left] [um $open] [um [expr {$stub_left - $side}]] [um $band_end] ;"
+    }
+    lappend lines "     RECT  [um [expr {$stub_left - $spacing}]] [um [expr {$stub_top + $gap}]] [um [expr {$stub_right + $spacing}]] [um $band_end] ;"
+    set left [expr {max($left, $stub_right + $side)}]
+  }
+  if {$left < [$die xMax]} {
+    lappend lines "     RECT  [um $left] [um $open] [um [$die xMax]] [um $band_end] ;"
+  }
+  return $lines
+}
 
 set file [open $::env(VIEW_LEF)]
 set lines [split [read $file] "\n"]
@@ -190,9 +177,8 @@ set pin ""
 set in_port 0
 set in_obstruction 0
 set layer ""
-set pins_extended 0
 set supply_segments_written 0
-set slot_count 0
+set pins_written 0
 set layers_cut_back {}
 foreach line $lines {
   set words [regexp -inline -all {\S+} $line]
@@ -207,70 +193,46 @@ foreach line $lines {
     lappend output {*}[supply_segments $pin $words $unit]
     incr supply_segments_written
     continue
+  } elseif {$in_port && [dict exists $pin_rects $pin] && $layer eq [lindex [dict get $pin_rects $pin] 0] && [lindex $words 0] eq "RECT"} {
+    lappend output [format "        RECT  %s ;" [join [lmap value [lrange [dict get $pin_rects $pin] 1 end] { um $value }]]]
+    incr pins_written
+    continue
   } elseif {$in_port && [lindex $words 0] eq "END"} {
-    # the port's end: the pin's band shapes go before it
-    if {[dict exists $pin_rects $pin]} {
-      foreach rect [dict get $pin_rects $pin] {
-        lappend output {*}[lef_rect $rect $unit]
-      }
-      incr pins_extended
-    }
     set in_port 0
   } elseif {[lindex $words 0] eq "OBS"} {
     set in_obstruction 1
+    set layer ""
   } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
     set layer [lindex $words 1]
-  } elseif {$in_obstruction && [lindex $words 0] eq "RECT" && $layer in $routing_layers && $layer in $open_layers} {
+    set type [[$tech findLayer $layer] getType]
+    if {$type in {ROUTING CUT}} {
+      if {$layer ni $layers_cut_back} {
+        lappend output {*}[obstruction $layer]
+        lappend layers_cut_back $layer
+      }
+      continue
+    }
+  } elseif {$in_obstruction && [lindex $words 0] eq "RECT" && [[$tech findLayer $layer] getType] in {ROUTING CUT}} {
     lassign [lrange $words 1 4] x0 y0 x1 y1
-    set box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-    foreach value [list $x0 $y0 $x1 $y1] bound $box {
+    foreach value [list $x0 $y0 $x1 $y1] bound [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
       if {abs(round($value * $unit) - $bound) > 1} {
         error "the obstruction on $layer is not the whole block: $line"
       }
     }
-    lappend layers_cut_back $layer
-    if {![dict exists $slots $layer]} {
-      set line "     $cut_back"
-    } else {
-      # the obstruction above the band, less the slots: one rectangle for each run of x with the same
-      # floor, which is the band's top or the highest slot end over that run
-      set edges [list [$die xMin] [$die xMax]]
-      foreach slot [dict get $slots $layer] {
-        lappend edges [expr {max([lindex $slot 0], [$die xMin])}] [expr {min([lindex $slot 1], [$die xMax])}]
-      }
-      set edges [lsort -integer -unique $edges]
-      set runs {}
-      foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-        set floor $band
-        foreach slot [dict get $slots $layer] {
-          if {[lindex $slot 0] < $right && [lindex $slot 1] > $left} {
-            set floor [expr {max($floor, [lindex $slot 2])}]
-          }
-        }
-        if {[llength $runs] && [lindex $runs end 2] == $floor && [lindex $runs end 1] == $left} {
-          lset runs end 1 $right
-        } else {
-          lappend runs [list $left $right $floor]
-        }
-      }
-      foreach run $runs {
-        lassign $run left right floor
-        if {$floor < [$die yMax]} {
-          lappend output [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$left / double($unit)}] \
-            [expr {$floor / double($unit)}] [expr {$right / double($unit)}] [expr {[$die yMax] / double($unit)}]]
-        }
-      }
-      incr slot_count [llength [dict get $slots $layer]]
-      continue
-    }
+    continue
   } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
-    # the obstruction's end: the band's other shapes go before it
-    foreach rect $obstruction_rects {
-      lappend output {*}[lmap text [lef_rect $rect $unit] { string range $text 2 end }]
+    foreach name $obstruction_layers {
+      if {$name ni $layers_cut_back} {
+        lappend output {*}[obstruction $name]
+        lappend layers_cut_back $name
+      }
     }
     set in_obstruction 0
   }
   lappend output $line
+}
+if {$pins_written != [dict size $pin_rects]} {
+  error "$pins_written of [dict size $pin_rects] signal pin shapes written"
 }
 if {!$supply_segments_written} {
   error "the abstract has no M6 supply pin wires to divide"
@@ -281,7 +243,6 @@ if {![llength $layers_cut_back]} {
 set file [open $::env(VIEW_LEF) w]
 puts -nonewline $file [join $output "\n"]
 close $file
-puts "l1d_slice abstract: obstruction on [join $layers_cut_back {, }] cut back to [expr {$band / double($unit)}] um\
-  from the south edge; $pins_extended pins with [llength [join [dict values $pin_rects]]] band shapes,\
-  [llength $obstruction_rects] other band shapes as obstruction; $slot_count slots for pin wires that run on past the band;\
+puts "l1d_slice abstract: obstruction from [um $open] um on [join [lsearch -all -inline -not -regexp $layers_cut_back [join [dict keys $stubs] |]] {, }],\
+  and on the pin layer [join [dict keys $stubs] {, }] a track pitch beside each stub, [um $gap] um past its end and whole from [um $band_end] um;\
   $supply_segments_written supply wires in segments"

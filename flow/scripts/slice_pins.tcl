@@ -3,8 +3,13 @@ set unit [$block getDbUnitsPerMicron]
 set width [expr {[[$block getDieArea] dx] / double($unit)}]
 set middle [expr {$width / 2}]
 
+# pin stubs
+set length $::env(SLICE_PIN_LENGTH)
+set_pin_length -hor_length $length -ver_length $length
+
 # clock at the middle of the south edge
-place_pin -pin_name clk_core -layer M5 -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name clk_core -layer M5 -location [list $middle [expr {$length / 2}]] -pin_size [list 0.024 $length] \
+  -force_to_die_boundary
 
 # ports by prefix, west to east in the order that the spine runs: request and fill links west of the
 # clock, control, memory request, event and response links east of it

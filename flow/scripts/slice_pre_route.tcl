@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] cell_padding.tcl]
+source [file join [file dirname [info script]] slice_pin_edge.tcl]
 
 # the data pins of two data macros share each 12 um channel, and their wires reach the logic on the
 # vertical layers at the channel mouths. M5 and M6 carry no pin access, so they keep less in reserve
