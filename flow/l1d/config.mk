@@ -89,6 +89,9 @@ export MIN_CLK_ROUTING_LAYER = M6
 export PRE_CTS_TCL = $(L1D_SCRIPTS)/cell_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(L1D_SCRIPTS)/top_post_cts.tcl
+# a buffer behind the l2 payload gate, about 13 ps at SS, which the l2_req_ready paths into the l2 output
+# registers gain and their output paths (80 ps of slack in release 1.1) give up
+export L2_PAYLOAD_CLOCK_DELAY = BUFx4f_ASAP7_75t_L
 export L1D_FUNC_SDC = $(L1D_ROOT)/constraints/l1d_func.sdc
 export L1D_SHIFT_SDC = $(L1D_ROOT)/constraints/l1d_shift.sdc
 # on the layout of release 1.0, sign-off's extraction read hold up to 8.9 ps under the router's own

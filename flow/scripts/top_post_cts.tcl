@@ -1,4 +1,5 @@
 source $::env(HOLD_REPAIR_TCL)
+source [file join [file dirname [info script]] top_payload_clock.tcl]
 source [file join [file dirname [info script]] scan_restitch.tcl]
 source [file join [file dirname [info script]] top_shift_mode.tcl]
 estimate_parasitics -placement
