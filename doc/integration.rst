@@ -79,8 +79,9 @@ Hand-off files
      - Routed layout of the slice.
      -
    * - ``l1d_slice/l1d_slice.lef``
-     - Abstract of the slice, M1 to M6 covered but for the 1 um band at its
-       pin edge (section Known limits).
+     - Abstract of the slice: its M5 pin stubs, the supply pins on M6, and
+       one obstruction a layer from the end of the pin-edge band (section
+       Slice pin edge).
      -
    * - ``l1d_slice/l1d_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model of the slice, one corner a session, from the hand-off
@@ -282,9 +283,64 @@ blockages of its own. The routed block has no shape on the reserved tracks
 tracks). The spine between the rows has no reserved M6 tracks.
 
 The slices stand on the column step of 2.304 um and the south row at the track
-phase given in Trentonite-L1D specification, section Sizes and margins. A
-slice column at x = 7.680 um put each M3 pin 0.012 um off the block's M3
-tracks, and the router found no access point for 6,512 pins.
+phase given in Trentonite-L1D specification, section Sizes and margins. With
+the M3 pins of release 1.1, a slice column at x = 7.680 um put each M3 pin
+0.012 um off the block's M3 tracks, and the router found no access point for
+6,512 pins.
+
+
+Slice pin edge
+==============
+
+Every signal pin of ``l1d_slice`` is a stub on M5 at the slice's south edge,
+0.024 um wide and on an M5 track, two tracks (0.096 um) from the next. The
+stubs are 0.600 um and 0.504 um long in turn, since the M4 landings of two
+neighbouring stubs at one height break the M4 end-of-line rules. The 815 pins
+keep the sides and order of earlier releases.
+
+The slice routes nothing of its own in a band along that edge. Routing
+blockages, put in before global routing and taken off after detailed routing
+(``flow/scripts/slice_pin_edge.tcl``), close every layer below 0.400 um and
+close M5 up to 0.744 um except for each stub, the layer's spacing at its
+sides and 0.036 um past its end. The router therefore leaves each stub by a
+via to the last M4 track inside it and goes on by M3. The via overhangs the
+stub's end by 0.011 um, and the pin shape in the abstract includes it.
+
+The abstract holds the stubs and one obstruction for each layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Layers
+     - Open to the level above
+   * - M1 to M4, M6, V1 to V5
+     - Below y = 0.400 um along the whole south edge.
+   * - M5
+     - Below y = 0.400 um, and up to 0.744 um within 0.048 um (one track
+       pitch) of a stub's sides, except from 0.096 um beyond the stub's end.
+   * - M7 to M9
+     - The whole slice. The slice has no shape there.
+
+The level above can reach a stub straight on M5 from outside the slice, or
+by a via from M4 or M6 within the lower 0.400 um. Every routing layer's
+obstruction carries ``DESIGNRULEWIDTH`` at the layer's least width (0.018 um
+on M1 to M3, 0.024 um on M4 and M5, 0.032 um on M6). Without it a router
+takes a whole-layer obstruction at its drawn width and keeps the wide-metal
+spacing of 0.072 um on M4 to M6 from it, although the obstruction stands for
+wires of least width. The top's router reads it so. On the routed top,
+``make check-edge-spacing`` finds no top wire within the least spacing of a
+slice obstruction and 280 wire shapes closer than 0.072 um (M4 35, M5 54,
+M6 191), and detailed routing of the top reports no violation.
+
+``make check-abstract-l1d`` reads the slice's abstract back beside the routed
+slice. It passes when no pin shape lies within the least spacing, the
+wide-metal spacing (by ``DESIGNRULEWIDTH`` where one is given) or an
+end-of-line rule of an obstruction, when every pin has a shape on the edge,
+and when every routed shape in an open area lies within the pin of its own
+net. ``make check-abstract-fault`` plants one fault for each of these five
+items and requires each to fail its own item alone
+(``checks/slice_abstract_fault.sh``).
 
 
 Power
@@ -553,39 +609,17 @@ Known limits
   of the netlist at each corner.
 * The resolved SDC files hold no comments. The reason of each exception is in
   ``constraints/``.
-* The abstract check judges signal pins against the obstructions with the
-  minimum spacing of each layer, not the wide-metal rules, and does not judge
-  the supply pins, which lie under the M8 and M9 obstructions by design. The
-  block's abstract has not been read by a chip-level router.
-* The slice's abstract has signal pin shapes within the minimum spacing of
-  the cut-back obstruction at the inner side of the pin-edge band: 71 in
-  release 1.0 (M3 15, M4 52, M5 4, for example ``fill_data[131]`` on M3 and
-  M4) and 52 in release 1.1 (M3 8, M4 36, M5 8). A script that cut the M3
-  to M5 obstruction back around every pin shape by the clearance of its
-  layer (0.018 um on M3, 0.031 um beyond an M3 line end, 0.072 um on M4 and
-  M5) cleared every pin shape, but it had to join the wires of each pin's
-  net that the openings reached to the pin, and the pins then reached up to
-  72 um into the slice. The top's router went for those deep pin shapes:
-  global routing overflowed where the slices offer no track, and detailed
-  routing left 43 and 210 violations in two of four trial runs, M5 shorts
-  along the joined wires among them. The hand-off keeps the abstract of
-  release 1.0's script, and the item is open in ``signoff/pending``.
-* ``make check-abstract-l1d`` also reads the slice's abstract back beside the
-  routed slice (``checks/slice_abstract_check.tcl``). It fails a signal pin
-  shape within the layer's minimum spacing of an obstruction, within the
-  wide-metal spacing of an obstruction part wider than 0.025 um, or with an
-  end-of-line rule of the LEF broken at one of its line ends. It also fails a
-  pin with no shape on the slice's edge, and a routed shape that the abstract
-  leaves open outside the pin of its own net. On release 1.1 it fails with
-  52 of 4,942 pin shapes at the minimum spacing, 343 at the wide-metal
-  spacing and 12 at a line end, and with 2,183 routed shapes left open near
-  the band (M5 1,621, M3 562), so the own
-  checks fail on it (``signoff/pending``). ``make check-abstract-fault``
-  plants an M3 obstruction 0.010 um beside the band wire of
-  ``fill_data[132]``, and passes when the check's count of pin shapes too
-  close to an obstruction rises by exactly one and nothing else changes. The
-  check takes the parallel-edge condition of the M3 end-of-line rule as
-  always met, does not apply the corner spacing rules, and judges V3 and V4
-  by the default cut spacing only.
+* The top's abstract check judges signal pins against the obstructions with
+  the minimum spacing of each layer, not the wide-metal rules, and does not
+  judge the supply pins, which lie under the M8 and M9 obstructions by
+  design. The block's abstract has not been read by a chip-level router.
+* The slice abstract check takes the parallel-edge condition of the M5
+  end-of-line rule as always met, does not apply the corner spacing rules,
+  and judges the cut layers by the default cut spacing only.
+* Global routing of the top ends with overflow on the edges of some gcells,
+  as in every release (figures in ``runs/release_1.2.rst``). Most of it lies
+  where the crossing nets leave M7 at the ends of the slice rows, and in the
+  spine beside the slices' pin edges. Detailed routing clears it and reports
+  no violation.
 * The wires across the slice rows were judged for slew at SS. No crosstalk
   delay or noise analysis was run.
