@@ -98,6 +98,11 @@ export L1D_SHIFT_SDC = $(L1D_ROOT)/constraints/l1d_shift.sdc
 # extraction (lsu input queue registers), 6.4 ps on scan links and 3.7 ps elsewhere, and flat timing read
 # the top's hold no worse than the top alone
 export HOLD_SLACK_MARGIN = 9
+# setup repair aims 55 ps past zero. on layouts that differed only in the slice's pin edge, sign-off read
+# the l2_req_ready paths from +8 to +59 ps with no margin, and 14 ps under the flow's final figure with
+# a margin of 40 ps, where the router's own extraction reads the wire across the north slice row 8.6 ps
+# faster than sign-off's
+export SETUP_SLACK_MARGIN = 55
 
 # global and detailed routing
 # the repairs keep 10% from the slew and capacitance limits for what extraction adds to long wires
@@ -108,12 +113,12 @@ export CLOCK_TRUNK_BLOCKS = l1d_slice
 
 # ECO on the routed wires, ahead of the fillers: drivers upsized where a pin's slew at the slow corner
 # is over 0.27 ns (the 0.32 ns limit less the 15% by which sign-off's extraction read spine nets
-# slower than the flow's), cells sized on paths under 40 ps of setup slack, which keeps the l2_req_ready
-# paths at the release's +36 ps since the flow times as sign-off does, and a buffer ahead of each
-# endpoint whose hold slack on the router's extraction is under the 9 ps of the hold margin above
+# slower than the flow's), cells sized on paths under the setup margin above, and a buffer ahead of each
+# endpoint whose hold slack on the router's extraction is under the 9 ps of the hold margin above, in
+# the functional and the shift mode
 export PRE_FILLCELL_TCL = $(L1D_SCRIPTS)/top_eco.tcl
 export ECO_SLEW_PS = 270
-export ECO_SETUP_PS = 40
+export ECO_SETUP_PS = 55
 export ECO_HOLD_PS = 9
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 

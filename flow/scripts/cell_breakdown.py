@@ -81,6 +81,7 @@ CLASSES = [
     ("remap", "repair remap*"),
     ("clkbuf", "clock tree clkbuf*"),
     ("clkload", "clock tree clkload*"),
+    ("clock_delay", "clock delay payload_clock_delay*"),
     ("hold", "hold buffers hold*"),
     ("eco_hold", "ECO hold buffers eco_hold_*"),
 ]
@@ -90,7 +91,7 @@ PREFIXES = [
     (r"^port_buffer\d", "port_edge"), (r"^rebuffer\d", "rebuffer"), (r"^load_slew\d", "load_slew"),
     (r"^max_length\d", "max_length"), (r"^wire\d", "wire"), (r"^split\d", "split"),
     (r"^(gate_)?clone\d", "clone"), (r"^remap\d", "remap"), (r"^clkbuf_", "clkbuf"),
-    (r"^clkload\d", "clkload"),
+    (r"^clkload\d", "clkload"), (r"^payload_clock_delay\d", "clock_delay"),
 ]
 STEPS = {"4_cts": "after the tree", "5_1_grt": "global route", "5_2_route": "detailed route",
          "6_final": "ECO"}

@@ -6,7 +6,7 @@ proc need_env {name} {
 }
 
 # names that the flow gives the cells it adds; everything else came from synthesis
-set added_pattern {^(input|output|port_buffer|rebuffer|split|load_slew|max_length|wire|remap|clone|gate_clone|clkbuf|clkload|hold|eco_hold_|l1d_)[0-9_]}
+set added_pattern {^(input|output|port_buffer|rebuffer|split|load_slew|max_length|wire|remap|clone|gate_clone|clkbuf|clkload|payload_clock_delay|hold|eco_hold_|l1d_)[0-9_]}
 
 proc anchor {iterm} {
   set inst [$iterm getInst]

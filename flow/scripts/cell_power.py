@@ -8,7 +8,7 @@ import os
 import sys
 
 GROUPS = [
-    ("clock", "clock tree and clock gates", ("clkbuf", "clkload", "clock_gate")),
+    ("clock", "clock tree and clock gates", ("clkbuf", "clkload", "clock_delay", "clock_gate")),
     ("registers", "registers", ()),
     ("logic", "combinational synthesis logic", ()),
     ("repair", "repair buffers", ("rebuffer", "load_slew", "max_length", "wire", "split", "clone")),

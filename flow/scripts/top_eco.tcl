@@ -59,6 +59,18 @@ set ::clock_tree_built 1
 read_sdc $::env(L1D_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# the shift mode at both corners too, for hold. timed in the functional mode alone, the scan and reset
+# ports of one layout came out of this stage 15 ps under their hold at sign-off's shift mode (rst_core_n
+# at the reset synchronizers, scan_in at the first scan flops).
+source [file join [file dirname [info script]] top_shift_mode.tcl]
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+foreach scene {shift_fast shift_slow} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/5_3_eco.spef
+}
+
 global_route -start_incremental
 set touched {}
 
@@ -135,9 +147,9 @@ foreach inst [$block getInsts] {
 # the router's repair mends the hold of the paths that it slows, with buffers of its own
 puts "eco: $sized cells sized for setup, $added hold buffers added with them"
 
-# hold: a buffer ahead of each endpoint under the ECO margin at either corner
+# hold: a buffer ahead of each endpoint under the ECO margin at either corner, in either mode
 set buffered 0
-foreach corner {slow fast} {
+foreach corner {slow fast shift_slow shift_fast} {
   foreach path [find_timing_paths -path_delay min -scenes [list $corner] -group_path_count 100 -slack_max $eco_hold] {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {[dict exists $drivers buffered_$endpoint]} continue
