@@ -457,6 +457,56 @@ holds the figures before and after.
        but joined the pins' own wires up to 72 um into the slice, and the
        top's router overflowed or left violations on those deep shapes.
      - low
-     - Open: the hand-off keeps the release 1.0 abstract script, and the
-       project's slice abstract check fails on it (``signoff/pending``).
+     - Fixed in release 1.2 at the slice's pin edge (row K1).
      - ``make check-abstract-l1d``
+
+
+Hand-off review
+===============
+
+Release 1.1 was read again for what chip integration would question in its hand-off. The figures
+before and after are in ``runs/release_1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The slice's router ran wires of its own and of other nets along the
+       1 um pin-edge band on the pin layers, so its abstract had to give
+       drawn shapes there, and 52 pin shapes came within minimum spacing of
+       the obstruction beside them.
+     - medium
+     - M5 pin stubs in a band that routing blockages keep free of the
+       slice's own wires, and an abstract of the pins and one obstruction a
+       layer with ``DESIGNRULEWIDTH``.
+     - ``make check-abstract-l1d check-abstract-fault check-edge-spacing``
+   * - K2
+     - The floorplan step and the top's post-placement repair set no list of
+       barred cells, and their repairs left 614 xp cells in each slice and
+       3,500 at the top.
+     - low
+     - Both steps set the list through a hook, and the rule check fails on
+       a barred cell without a written reason.
+     - ``make check-rules-l1d_slice check-rules-l1d``, ``rule_fault.sh``
+   * - K3
+     - The top's setup at SS fell 14 ps since release 1.0 on the
+       ``l2_req_ready`` paths, 11.8 ps of it in the data path, and sign-off
+       read these paths from +8 to +59 ps on layouts that differed only in
+       the slice's pin edge.
+     - medium
+     - One clock buffer behind the payload gate, and setup repair and ECO
+       sizing 55 ps past zero.
+     - top sign-off ``slack``
+   * - K4
+     - The ECO stage timed the functional mode alone, and one layout left
+       the scan and reset ports 15 ps under hold in the shift mode.
+     - medium
+     - The ECO buffers hold misses in both modes at both corners.
+     - top sign-off ``slack``, ``make flat-timing``
+

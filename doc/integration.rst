@@ -300,7 +300,7 @@ keep the sides and order of earlier releases.
 
 The slice routes nothing of its own in a band along that edge. Routing
 blockages, put in before global routing and taken off after detailed routing
-(``flow/scripts/slice_pin_edge.tcl``), close every layer below 0.400 um and
+(``flow/scripts/slice_pin_edge.tcl``), close every layer below 0.200 um and
 close M5 up to 0.744 um except for each stub, the layer's spacing at its
 sides and 0.036 um past its end. The router therefore leaves each stub by a
 via to the last M4 track inside it and goes on by M3. The via overhangs the
@@ -315,23 +315,24 @@ The abstract holds the stubs and one obstruction for each layer.
    * - Layers
      - Open to the level above
    * - M1 to M4, M6, V1 to V5
-     - Below y = 0.400 um along the whole south edge.
+     - Below y = 0.200 um along the whole south edge.
    * - M5
-     - Below y = 0.400 um, and up to 0.744 um within 0.048 um (one track
+     - Below y = 0.200 um, and up to 0.744 um within 0.048 um (one track
        pitch) of a stub's sides, except from 0.096 um beyond the stub's end.
    * - M7 to M9
      - The whole slice. The slice has no shape there.
 
 The level above can reach a stub straight on M5 from outside the slice, or
-by a via from M4 or M6 within the lower 0.400 um. Every routing layer's
-obstruction carries ``DESIGNRULEWIDTH`` at the layer's least width (0.018 um
-on M1 to M3, 0.024 um on M4 and M5, 0.032 um on M6). Without it a router
-takes a whole-layer obstruction at its drawn width and keeps the wide-metal
-spacing of 0.072 um on M4 to M6 from it, although the obstruction stands for
-wires of least width. The top's router reads it so. On the routed top,
-``make check-edge-spacing`` finds no top wire within the least spacing of a
-slice obstruction and 280 wire shapes closer than 0.072 um (M4 35, M5 54,
-M6 191), and detailed routing of the top reports no violation.
+by a via from M4 or M6 within the lower 0.200 um, which holds four M4
+tracks. Every routing layer's obstruction carries ``DESIGNRULEWIDTH`` at the
+layer's least width (0.018 um on M1 to M3, 0.024 um on M4 and M5, 0.032 um
+on M6). Without it a router takes a whole-layer obstruction at its drawn
+width and keeps the wide-metal spacing of 0.072 um on M4 to M6 from it,
+although the obstruction stands for wires of least width. The top's router
+reads it so. On the routed top of release 1.2, ``make check-edge-spacing``
+finds no top wire within the least spacing of a slice obstruction and
+EDGE_COUNTS closer than 0.072 um, and detailed routing of the top reports
+no violation.
 
 ``make check-abstract-l1d`` reads the slice's abstract back beside the routed
 slice. It passes when no pin shape lies within the least spacing, the

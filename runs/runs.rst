@@ -312,3 +312,153 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 0
      - 8,976
      - layout of release 1.1: ECO reads the constraints again, sizes paths under 40 ps
+   * - l1d_slice
+     - p1
+     - global route
+     - -
+     - -
+     - -
+     - 851
+     - -
+     - -
+     - M3 and M5 stubs, pin layers closed across the whole width past the stubs: no way out of the band
+   * - l1d_slice
+     - p2
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 11,063
+     - -
+     - blockages touching the stubs, M3 and M5 closed between neighbouring stubs
+   * - l1d_slice
+     - p3
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 4,042
+     - -
+     - M5 stubs alone, 0.8 um: the router leaves each stub past its end, M4 landings side by side
+   * - l1d_slice
+     - p4
+     - global route
+     - -
+     - -
+     - -
+     - 572
+     - -
+     - -
+     - stubs staggered by 0.096 um, band to 0.944 um
+   * - l1d_slice
+     - p5
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - 0.600 and 0.504 um stubs, band to 0.744 um: 188 via overhangs open in the abstract
+   * - l1d_slice
+     - p6
+     - handoff
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - M5 closed 0.036 um past each stub's end: the abstract check passes; open band 0.2 um
+   * - l1d_slice
+     - p7
+     - handoff
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - open band 0.4 um: two clock trunk shapes on M4, rule check fails
+   * - l1d_slice
+     - p8
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 1
+     - -
+     - open band 0.3 um: one V5 cut spacing miss
+   * - l1d_slice
+     - p9
+     - handoff
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - open band 0.36 um: every slice check passes; taken
+   * - l1d
+     - b2
+     - sign-off timing
+     - +59.2 (sign-off)
+     - 0
+     - +5.6
+     - 444 (adjusted)
+     - 0
+     - -
+     - slice p7 with the payload clock buffer: 13.09 mW of cells
+   * - l1d
+     - b3
+     - sign-off slack
+     - +18.2 (sign-off)
+     - 0
+     - -14.8 (shift, SS)
+     - 8,960 (adjusted)
+     - 0
+     - -
+     - slice p6: the ECO times the functional mode alone
+   * - l1d
+     - b4
+     - sign-off slack
+     - +18.9 (sign-off)
+     - 0
+     - -0.5
+     - 8,960 (adjusted)
+     - 0
+     - -
+     - b3 with the ECO's hold repair in both modes
+   * - l1d
+     - b5
+     - sign-off slack
+     - +8.5 (sign-off)
+     - 0
+     - +7.5
+     - 578 (adjusted)
+     - 0
+     - -
+     - slice p9, setup repair to zero
+   * - l1d
+     - b6
+     - sign-off slack
+     - +24.7 (sign-off)
+     - 0
+     - +7.0
+     - 370 (adjusted)
+     - 0
+     - -
+     - setup margin 40 ps, flow's final figure +39.0
+   * - l1d
+     - b7
+     - sign-off slack
+     - +43.8 (sign-off)
+     - 0
+     - +0.4 (shift)
+     - 412 (adjusted)
+     - 0
+     - -
+     - setup margin and ECO sizing 55 ps: 12.76 mW of cells; taken

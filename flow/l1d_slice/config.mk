@@ -53,8 +53,8 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(SLICE_HOOKS)/slice_pins.tcl
 export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
 export SLICE_PIN_LENGTH = 0.6
-# eight M4 tracks below the band's top, at 0.012 + 0.048 k um
-export SLICE_PIN_OPEN = 0.36
+# four M4 tracks below the band's top, at 0.012 + 0.048 k um
+export SLICE_PIN_OPEN = 0.2
 export SLICE_PIN_STAGGER = 0.096
 export SLICE_PIN_END_GAP = 0.096
 export SLICE_PIN_END_CLOSE = 0.036
