@@ -1,32 +1,32 @@
 name,figure,value
 l1d,bench_hit_bytes_per_cycle,64
 l1d,bench_hit_latency_cycles,8
-l1d,cell_area_um2,8976.28
-l1d,cell_power_mw,12.7165
+l1d,cell_area_um2,9130.49
+l1d,cell_power_mw,12.8572
 l1d,core_area_um2,203383
 l1d,die_area_um2,203404
 l1d,excepted_endpoints,280
 l1d,exceptions,12
-l1d,hold_slack_ns,0.00478
+l1d,hold_slack_ns,0.002258
 l1d,max_delays_ns,1
 l1d,period_ns,1
-l1d,power_mw,381.454
-l1d,setup_slack_ns,0.022075
+l1d,power_mw,381.681
+l1d,setup_slack_ns,0.054263
 l1d,synth_cells,31237
 l1d,timed_endpoints,67488
-l1d,wire_length_um,1.48528e+06
+l1d,wire_length_um,1.45778e+06
 l1d_slice,bench_hit_bytes_per_cycle,64
 l1d_slice,bench_hit_latency_cycles,8
-l1d_slice,cell_area_um2,3045.34
-l1d_slice,cell_power_mw,3.39537
+l1d_slice,cell_area_um2,3073.1
+l1d_slice,cell_power_mw,3.40495
 l1d_slice,core_area_um2,7973.98
 l1d_slice,die_area_um2,17414.3
 l1d_slice,excepted_endpoints,0
 l1d_slice,exceptions,2
-l1d_slice,hold_slack_ns,0.005887
+l1d_slice,hold_slack_ns,0.007273
 l1d_slice,period_ns,1
-l1d_slice,power_mw,46.0922
-l1d_slice,setup_slack_ns,0.142087
+l1d_slice,power_mw,46.103
+l1d_slice,setup_slack_ns,0.149012
 l1d_slice,synth_cells,12393
 l1d_slice,timed_endpoints,24510
-l1d_slice,wire_length_um,248022
+l1d_slice,wire_length_um,253954
