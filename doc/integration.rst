@@ -330,9 +330,9 @@ on M6). Without it a router takes a whole-layer obstruction at its drawn
 width and keeps the wide-metal spacing of 0.072 um on M4 to M6 from it,
 although the obstruction stands for wires of least width. The top's router
 reads it so. On the routed top of release 1.2, ``make check-edge-spacing``
-finds no top wire within the least spacing of a slice obstruction and
-EDGE_COUNTS closer than 0.072 um, and detailed routing of the top reports
-no violation.
+finds no top wire within the least spacing of a slice obstruction and 313
+wire shapes (M4 49, M5 41, M6 223) closer than 0.072 um, and detailed
+routing of the top reports no violation.
 
 ``make check-abstract-l1d`` reads the slice's abstract back beside the routed
 slice. It passes when no pin shape lies within the least spacing, the
@@ -617,10 +617,10 @@ Known limits
 * The slice abstract check takes the parallel-edge condition of the M5
   end-of-line rule as always met, does not apply the corner spacing rules,
   and judges the cut layers by the default cut spacing only.
-* Global routing of the top ends with overflow on the edges of some gcells,
-  as in every release (figures in ``runs/release_1.2.rst``). Most of it lies
-  where the crossing nets leave M7 at the ends of the slice rows, and in the
-  spine beside the slices' pin edges. Detailed routing clears it and reports
-  no violation.
+* Global routing of the top ends with demand over the adjusted capacity on
+  some gcell edges, as in every release. The adjustments hold back a quarter
+  of each layer and half of M7 over the slice rows, every such edge still
+  has free tracks (figures in ``runs/release_1.2.rst``), and detailed routing
+  reports no violation.
 * The wires across the slice rows were judged for slew at SS. No crosstalk
   delay or noise analysis was run.

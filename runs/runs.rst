@@ -371,7 +371,7 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 0
      - 0
      - -
-     - M5 closed 0.036 um past each stub's end: the abstract check passes; open band 0.2 um
+     - M5 closed 0.036 um past each stub's end, open band 0.2 um: every slice check passes, slice setup +149.0 at sign-off; taken
    * - l1d_slice
      - p7
      - handoff
@@ -401,7 +401,7 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 0
      - 0
      - -
-     - open band 0.36 um: every slice check passes; taken
+     - open band 0.36 um: every slice check passes, but slice setup +133.0 at sign-off
    * - l1d
      - b2
      - sign-off timing
@@ -461,4 +461,14 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 412 (adjusted)
      - 0
      - -
-     - setup margin and ECO sizing 55 ps: 12.76 mW of cells; taken
+     - slice p9, setup margin and ECO sizing 55 ps: 12.76 mW of cells
+   * - l1d
+     - b8
+     - sign-off
+     - +54.3 (sign-off)
+     - 0
+     - +2.3
+     - 9,154 (adjusted)
+     - 0
+     - 9,130
+     - slice p6 with the margins of b7: 12.86 mW of cells; layout of release 1.2
