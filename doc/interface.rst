@@ -439,8 +439,8 @@ the data phase.
      - Response
    * - read or write of ``CTRL``
      - OKAY, no wait state
-   * - read of ``STATUS``, ``HIT_LO``, ``HIT_HI``, ``MISS_LO`` or
-       ``MISS_HI``
+   * - read of ``STATUS``, ``WRAP_STALL``, ``HIT_LO``, ``HIT_HI``,
+       ``MISS_LO`` or ``MISS_HI``
      - wait states while the read crosses to ``clk_core`` and back, then
        OKAY with the data
    * - core-register read while the core is in reset or in its tag clear
@@ -454,8 +454,8 @@ the data phase.
 
 The ERROR response takes two cycles. In the first ``ahb_hreadyout`` is 0 and
 ``ahb_hresp`` is 1, and in the second both are 1. ``ahb_hrdata`` is
-don't-care with an ERROR. At 1.0 GHz and 250 MHz a ``STATUS`` read takes 4
-wait states and a counter read 5. The count depends on the phase of the two
+don't-care with an ERROR. At 1.0 GHz and 250 MHz a ``STATUS`` or
+``WRAP_STALL`` read takes 4 wait states and a counter read 5. The count depends on the phase of the two
 clocks, so the testbench must wait for ``ahb_hreadyout`` rather than count
 cycles.
 
@@ -487,6 +487,14 @@ Register map
      - core
      - [7:0] current epoch, [8] sweep busy in any slice, [9] init done (all
        slices have cleared their tags). Other bits read 0.
+   * - 0x020
+     - ``WRAP_STALL``
+     - RO
+     - core
+     - [31:0] number of ``clk_core`` cycles in which the request lanes were
+       held not ready because an acquire at a lane's head waited at an epoch
+       wrap for an unfinished sweep. Saturates at 0xFFFF_FFFF. Cleared by the
+       core reset. Added in release 1.3.
    * - 0x010
      - ``HIT_LO``
      - RO
@@ -510,6 +518,10 @@ Register map
      - core
      - High word latched by the last ``MISS_LO`` read.
 
+The table lists ``WRAP_STALL`` ahead of the counters because it answers
+like ``STATUS``. Before release 1.3 offset 0x020 was unmapped and read 0 with
+no wait state.
+
 Any other offset in the 4 KB window is unmapped. Because a read during the
 tag clear ends with ERROR, a ``STATUS`` read that ends with OKAY always shows
 init done as 1.
@@ -529,6 +541,22 @@ sample, so the pair cannot tear across a carry. The sample includes every load
 whose writeback was sampled before the read's address phase. The latched high
 words are cleared by the core reset, and ``HIT_HI`` and ``MISS_HI`` read 0
 until the next read of their low word. The same holds for the miss counter.
+
+Wrap stall count
+----------------
+
+``WRAP_STALL`` counts the cycles in which ``lsu_req_ready`` is held at 0 on
+every lane for an epoch wrap. A cycle counts when the next head of some lane is
+an acquire and the epoch would then enter a half whose sweep has not finished
+in every slice. That is the condition that holds ``lsu_req_ready``, and since
+``lsu_req_ready`` is driven from a register, each counted cycle is followed by
+one cycle with ``lsu_req_ready`` at 0 on all lanes. A sweep that is still busy
+while no acquire waits at a lane head counts nothing, even at epoch 127 or 255.
+
+A ``WRAP_STALL`` read has the responses, wait states and ERROR cases of a
+``STATUS`` read. It returns the count sampled in one ``clk_core`` cycle during
+the read. The count stops at 0xFFFF_FFFF and is cleared by the core reset. A
+fabric reset alone leaves it as it is.
 
 
 Slice ports
