@@ -1,8 +1,8 @@
 CHECK_SLICE_DEF ?= build/l1d_slice/final/l1d_slice.def
 CHECK_SLICE_SPEF ?= build/l1d_slice/final/l1d_slice.spef
-CHECK_TOP_DEF ?= build/l1d/final/l1d.def
-CHECK_TOP_SPEF ?= build/l1d/final/l1d.spef
-CHECK_TOP_SPEFS ?= build/l1d/spef
+CHECK_TOP_DEF ?= $(TOP_BUILD)/final/l1d.def
+CHECK_TOP_SPEF ?= $(TOP_BUILD)/final/l1d.spef
+CHECK_TOP_SPEFS ?= $(TOP_BUILD)/spef
 
 .PHONY: check-rules-l1d_slice check-rules-l1d check-shares check-clock check-faults
 
@@ -15,7 +15,7 @@ check-rules-l1d:
 
 # slvt shares, channels, slice utilization and the static drop of both levels
 check-shares:
-	python3 checks/share_check.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF)
+	python3 checks/share_check.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) --top-report $(TOP_SIGNOFF)/report.json
 
 # clock insertion and skew across the hierarchy, each corner's slice figures ahead of the top
 check-clock:
@@ -39,10 +39,10 @@ check-faults:
 # an obstruction planted on a reserved track of each layer or beside a pin. the slice's abstract is read
 # back beside its routed layout: every signal pin shape clear of the obstruction by the layer's spacing,
 # wide-metal and end-of-line rules, each pin on the edge and no drawn shape left open outside its pin.
-CHECK_TOP_VIEWS ?= build/l1d/abstract
+CHECK_TOP_VIEWS ?= $(TOP_BUILD)/abstract
 CHECK_SLICE_LEF ?= build/l1d_slice/abstract/l1d_slice.lef
 CHECK_SLICE_VIEWS ?= build/l1d_slice/abstract
-CHECK_TOP_NETLIST ?= build/l1d/final/l1d.v
+CHECK_TOP_NETLIST ?= $(TOP_BUILD)/final/l1d.v
 CHECK_WORK ?= build/checks
 
 .PHONY: check-abstract-l1d check-abstract-fault check-model-l1d check-model-fault
@@ -114,7 +114,7 @@ check-model-fault:
 
 # the hand-off's resolved constraints of each level and mode against the originals: both read in fresh
 # sessions on the handed-off netlist and parasitics must give the same worst setup and hold slack at SS
-CHECK_SDC_DIR ?= build/handoff
+CHECK_SDC_DIR ?= $(HANDOFF_DIR)
 
 .PHONY: check-sdc check-sdc-fault
 

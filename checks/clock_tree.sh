@@ -5,8 +5,10 @@ export CORNER=$2
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FIGURES=${FIGURES:-build/checks}
 export PENDING=${PENDING:-build/checks/pending.txt}
-export DEF=${DEF:-build/$1/final/$1.def}
-export SPEF=${SPEF:-build/$1/final/$1.spef}
+folder=build/$1
+[ "$1" = l1d ] && folder=${TOP_BUILD:-build/l1d}
+export DEF=${DEF:-$folder/final/$1.def}
+export SPEF=${SPEF:-$folder/final/$1.spef}
 export SDC=${SDC:-constraints/$1_func.sdc}
 export SLICE_LEF=${SLICE_LEF:-build/l1d_slice/abstract/l1d_slice.lef}
 corner=$(echo "$2" | tr A-Z a-z)

@@ -112,6 +112,89 @@ if {![llength $late]} {
   finish
 }
 
+# the clock gates: clk_core at each CLK pin, and every sink behind its GCLK, through buffers, inverters
+# and further gates, among the sinks timed above. the arrivals leave the gates' own pins out, and a
+# branch whose gate has lost its clock would drop out of them without a word.
+proc gated_branch {driver} {
+  set pins [list $driver]
+  set ends {}
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    return [list $pins $ends]
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lappend pins $load
+    set cell [get_cells -of_objects $load]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set library_cell [get_lib_cells -quiet -of_objects $cell]
+    if {$library_cell ne "" && ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])} {
+      lassign [gated_branch [get_pins -of_objects $cell -filter "direction == output"]] more_pins more_ends
+      lappend pins {*}$more_pins
+      lappend ends {*}$more_ends
+    } else {
+      lappend ends $load
+    }
+  }
+  list $pins $ends
+}
+
+set timed [dict create]
+foreach pin $sinks {
+  dict set timed [get_full_name $pin] 1
+}
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set unclocked {}
+set other_clock 0
+set gate_arrivals {}
+set sink_arrivals {}
+set gated_sinks 0
+set untimed {}
+set worst_slew {0.0 none}
+set gated_pins 0
+foreach gate $gates {
+  set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+  set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+  if {[llength $clocks] && "clk_core" ni $clocks} {
+    incr other_clock
+    continue
+  }
+  lassign [gated_branch [get_pins -of_objects $gate -filter "name == GCLK"]] pins ends
+  if {![llength $clocks]} {
+    lappend unclocked [get_full_name $gate]
+  } else {
+    lappend gate_arrivals [get_property $clock_pin arrival_max_rise]
+    foreach pin [linsert $pins 0 $clock_pin] {
+      set slew [get_property $pin slew_max]
+      if {$slew > [lindex $worst_slew 0]} {
+        set worst_slew [list $slew [get_full_name $pin]]
+      }
+      incr gated_pins
+    }
+  }
+  foreach end $ends {
+    incr gated_sinks
+    if {[dict exists $timed [get_full_name $end]]} {
+      lappend sink_arrivals [get_property $end arrival_max_rise]
+    } else {
+      lappend untimed [get_full_name $end]
+    }
+  }
+}
+set item [expr {$level eq "l1d_slice" ? "l1d_slice_gates_$corner" : "hierarchy_gates_$corner"}]
+set count [expr {[llength $gates] - $other_clock}]
+if {[llength $unclocked] || [llength $untimed]} {
+  verdict $item 0 [format "%d of %d clock gates without clk_core at CLK (%s), %d of %d sinks behind the gates without a clk_core arrival (%s)" \
+    [llength $unclocked] $count [join [lrange $unclocked 0 2] {, }] [llength $untimed] $gated_sinks [join [lrange $untimed 0 2] {, }]]
+} elseif {!$count} {
+  verdict $item 1 "no clock gates on clk_core"
+} else {
+  set gate_arrivals [lsort -real $gate_arrivals]
+  set sink_arrivals [lsort -real $sink_arrivals]
+  verdict $item 1 [format "%d clock gates on clk_core with CLK arrivals %.1f to %.1f ps, all %d sinks behind them timed at %.1f to %.1f ps, worst slew %.1f ps at %s over %d pins of the gated branches%s" \
+    $count [lindex $gate_arrivals 0] [lindex $gate_arrivals end] $gated_sinks [lindex $sink_arrivals 0] [lindex $sink_arrivals end] \
+    {*}$worst_slew $gated_pins [expr {$other_clock ? ", $other_clock gates on other clocks" : ""}]]
+}
+
 if {$level eq "l1d_slice"} {
   set latest [lindex $late end]
   set soonest [lindex $late 0]

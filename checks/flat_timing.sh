@@ -2,6 +2,8 @@
 set -uo pipefail
 build=${FLAT_BUILD:-build/flat_timing}
 pending=${PENDING:-build/checks/pending_scan.txt}
+top_build=${TOP_BUILD:-build/l1d}
+top_signoff=${TOP_SIGNOFF:-build/signoff/l1d.full}
 libraries=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 threads=${FLAT_THREADS:-2}
 key=flat-timing
@@ -42,14 +44,15 @@ if ! command -v sta > /dev/null; then
   finish
 fi
 
-# routed netlists and parasitics of both levels, as sign-off writes them or as the flow leaves them
+# routed netlists and parasitics of both levels, as sign-off writes them or as the flow leaves them;
+# the top's from its own build and sign-off run only
 slice_netlist=$(first_file build/signoff/l1d_slice.full/layout/final.v build/l1d_slice/final/l1d_slice.v \
   build/l1d_slice/flow/results/asap7/l1d_slice/base/6_final.v)
 if [ -n "${TOP_NETLIST:-}" ]; then
   top_netlist=$(first_file "$TOP_NETLIST")
 else
-  top_netlist=$(first_file build/signoff/l1d.full/layout/final.v build/l1d/final/l1d.v \
-    build/l1d/flow/results/asap7/l1d/base/6_final.v)
+  top_netlist=$(first_file $top_signoff/layout/final.v $top_build/final/l1d.v \
+    $top_build/flow/results/asap7/l1d/base/6_final.v)
 fi
 echo "slice netlist ${slice_netlist:-none}"
 echo "top netlist ${top_netlist:-none}"
@@ -59,8 +62,8 @@ if [ -z "$slice_netlist" ]; then
   finish
 fi
 if [ -z "$top_netlist" ]; then
-  if [ "${FLAT_PLACED_TOP:-0}" = 1 ] && [ -f build/l1d/abstract/l1d.v ]; then
-    top_netlist=build/l1d/abstract/l1d.v
+  if [ "${FLAT_PLACED_TOP:-0}" = 1 ] && [ -f $top_build/abstract/l1d.v ]; then
+    top_netlist=$top_build/abstract/l1d.v
     placed_top=1
     pending_row "the top has no routed netlist or parasitics, so the figures below are from the placed top without its own parasitics"
   else
@@ -74,8 +77,8 @@ for corner in ${FLAT_CORNERS:-SS FF}; do
     build/l1d_slice/flow/results/asap7/l1d_slice/base/6_final.spef)
   top_spef=""
   if [ $placed_top = 0 ]; then
-    top_spef=$(first_file build/signoff/l1d.full/parasitics/$corner.spef build/l1d/final/l1d.spef \
-      build/l1d/flow/results/asap7/l1d/base/6_final.spef)
+    top_spef=$(first_file $top_signoff/parasitics/$corner.spef $top_build/final/l1d.spef \
+      $top_build/flow/results/asap7/l1d/base/6_final.spef)
     if [ -z "$top_spef" ]; then
       pending_row "$corner the top has no parasitics"
       continue

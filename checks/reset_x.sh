@@ -17,9 +17,11 @@ pending_row() {
   status=1
 }
 
-# the routed netlist where it exists, else the placed one
+# the routed netlist where it exists, else the placed one; the top's from TOP_BUILD
 level_netlist() {
-  for candidate in build/$1/final/$1.v build/$1/flow/results/asap7/$1/base/6_final.v build/$1/abstract/$1.v; do
+  local folder=build/$1
+  [ $1 = l1d ] && folder=${TOP_BUILD:-build/l1d}
+  for candidate in $folder/final/$1.v $folder/flow/results/asap7/$1/base/6_final.v $folder/abstract/$1.v; do
     if [ -f "$candidate" ]; then
       echo "$candidate"
       return

@@ -13,13 +13,15 @@ IR_LIMIT_PCT = 3.0
 SLICES = 8
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP", "ENDCAP"}
 
+top_build = os.environ.get("TOP_BUILD", "build/l1d")
+top_signoff = os.environ.get("TOP_SIGNOFF", "build/signoff/l1d.full")
 parser = argparse.ArgumentParser()
 parser.add_argument("--slice-def", default="build/l1d_slice/final/l1d_slice.def")
-parser.add_argument("--top-def", default="build/l1d/final/l1d.def")
+parser.add_argument("--top-def", default=f"{top_build}/final/l1d.def")
 parser.add_argument("--slice-netlist", default="build/l1d_slice/synth/l1d_slice.v")
 parser.add_argument("--slice-config", default="flow/l1d_slice/config.mk")
 parser.add_argument("--slice-report", default="build/signoff/l1d_slice.full/report.json")
-parser.add_argument("--top-report", default="build/signoff/l1d.full/report.json")
+parser.add_argument("--top-report", default=f"{top_signoff}/report.json")
 parser.add_argument("--slice-lef", default="build/l1d_slice/abstract/l1d_slice.lef")
 parser.add_argument("--pending", default="build/checks/pending.txt")
 arguments = parser.parse_args()
