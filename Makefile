@@ -2,9 +2,18 @@ SHELL := /bin/bash
 SIGNOFF := signoff
 LEVELS := l1d_slice l1d
 
+# the top that the own checks judge, with its sign-off run; the slice is always build/l1d_slice's
+TOP_BUILD ?= build/l1d
+TOP_SIGNOFF ?= build/signoff/l1d.full
+export TOP_BUILD TOP_SIGNOFF
+
+# the released top: release 1.3's ECO on release 1.2's routed top
+RELEASE_TOP = build/l1d_eco
+RELEASE_SIGNOFF = build/signoff/l1d_eco.full
+
 PYTHON_EXE ?= python3
 
-.PHONY: congestion-map all ci pictures signoff signoff-layout own-checks model bench mutants early check-placed check-placed-fault check-floorplan check-floorplan-fault slice top signoff
+.PHONY: congestion-map all ci pictures signoff signoff-layout own-checks model bench mutants eco early check-placed check-placed-fault check-floorplan check-floorplan-fault slice top signoff
 
 all: top
 
@@ -15,14 +24,20 @@ include model/murphi/model.mk
 include checks/checks.mk
 include tests/scan/scan.mk
 
-# bench of each level, coverage and mutants over the whole RTL
-bench: $(LEVELS:%=bench-%)
+# bench of each level, coverage and mutants over the whole RTL, and the same for release 1.3's patched copy
+bench: $(LEVELS:%=bench-%) bench-l1d_eco
+
+bench-l1d_eco: eco-source
 
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
-mutants:
-	$(SIGNOFF) run signoff/l1d.toml --only coverage,mutants --out build/signoff/l1d.mutants
+mutants: mutants-l1d mutants-l1d_eco
+
+mutants-l1d_eco: eco-source
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage,mutants --out build/signoff/$*.mutants
 
 # layout, stage by stage from the saved database of the stage before
 slice-%:
@@ -92,6 +107,12 @@ ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorp
 signoff-layout:
 	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice handoff
 	$(MAKE) -f tools/top.mk final
+	$(MAKE) eco
+
+# release 1.3: the ECO on release 1.2's routed top, which must equal its committed digests
+eco: eco-source
+	$(MAKE) -f tools/top.mk final
+	$(MAKE) -f tools/eco.mk final
 
 own-checks:
 	status=0; \
@@ -123,21 +144,22 @@ slice-input-arrivals:
 	  END { for (key in low) print key, low[key], at[key] }' | sort > $(ARRIVALS)/earliest.txt
 	cat $(ARRIVALS)/earliest.txt
 
-# hand-off views of both levels from their routed databases; the top's views are written beside the
-# slice's, and handoff-checks, one of the own checks, judges them
+# hand-off views of the slice and of the released top from their routed databases; the top's views are
+# written beside its layout, and handoff-checks, one of the own checks, judges them
 .PHONY: handoff
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_VIEWS ?= build/l1d/abstract
+HANDOFF_TOP_VIEWS ?= $(RELEASE_TOP)/abstract
 RULE_CHECKS ?= build/checks
 handoff: signoff-layout
 	mkdir -p $(HANDOFF_DIR)/l1d_slice $(HANDOFF_DIR)/l1d
-	$(MAKE) -f tools/top.mk views TOP_VIEWS=$(abspath $(HANDOFF_TOP_VIEWS))
+	$(MAKE) -f tools/top.mk views TOP_BUILD=$(abspath $(RELEASE_TOP)) TOP_VIEWS=$(abspath $(HANDOFF_TOP_VIEWS))
 	for level in l1d_slice l1d; do \
+	  folder=build/$$level; [ $$level = l1d ] && folder=$(RELEASE_TOP); \
 	  REPORT=$(RULE_CHECKS)/rule_check_$$level.txt PENDING=$(RULE_CHECKS)/pending.txt \
-	    $(MAKE) --no-print-directory check-rules-$$level || exit 1; \
+	    $(MAKE) --no-print-directory check-rules-$$level TOP_BUILD=$(RELEASE_TOP) || exit 1; \
 	  cp $(RULE_CHECKS)/rule_check_$$level.txt $(HANDOFF_DIR)/$$level/rule_check.txt || exit 1; \
-	  for kind in gds v; do cp build/$$level/final/$$level.$$kind $(HANDOFF_DIR)/$$level/ || exit 1; done; \
-	  for corner in SS TT FF; do cp build/$$level/spef/$${level}_$$corner.spef $(HANDOFF_DIR)/$$level/ || exit 1; done; \
+	  for kind in gds v; do cp $$folder/final/$$level.$$kind $(HANDOFF_DIR)/$$level/ || exit 1; done; \
+	  for corner in SS TT FF; do cp $$folder/spef/$${level}_$$corner.spef $(HANDOFF_DIR)/$$level/ || exit 1; done; \
 	done
 	cp $(addprefix build/l1d_slice/abstract/l1d_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF_DIR)/l1d_slice/
 	$(MAKE) --no-print-directory handoff-sdc
@@ -189,12 +211,44 @@ handoff-sdc:
 	  done; \
 	done
 
-# SIGNOFF_FLAGS=--release applies the release bars to both whole runs
+# SIGNOFF_FLAGS=--release applies the release bars to every whole run
 SIGNOFF_FLAGS ?=
-# both verdicts and every own check run whatever the first gives, and the status is non-zero if any failed
+# the slice, release 1.2's top (the ECO's start) and the ECO, then every own check on the slice and the
+# released top, and the ECO's own checks. every verdict and check runs whatever the others give, and the
+# status is non-zero if any failed.
 signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/l1d_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_slice.full || status=1; \
 	$(SIGNOFF) run signoff/l1d.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d.full || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(SIGNOFF) run signoff/l1d_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_eco.full || status=1; \
+	$(MAKE) own-checks TOP_BUILD=$(RELEASE_TOP) TOP_SIGNOFF=$(RELEASE_SIGNOFF) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
+
+# the ECO's own checks: its start against release 1.2's digests, with a planted difference refused, and
+# the wrap stall count's saturation on the patched RTL and both netlists, with a bad input refused
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	for target in start start-fault; do \
+	  $(MAKE) --no-print-directory -f tools/eco.mk $$target || status=1; \
+	done; \
+	for target in wrap-stall-saturation wrap-stall-saturation-fault; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# release 1.3: the frozen RTL, reference model, testbench and cases with the patches of eco/ applied, in a
+# copy under build/. the copy is made afresh each time and synced by content, so that an unchanged patch
+# leaves the stages after it as they are.
+ECO_SOURCE = build/eco/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+.PHONY: eco-source
+eco-source:
+	rm -rf build/eco/patching && mkdir -p build/eco/patching $(ECO_SOURCE)
+	cp -r rtl model tb tests build/eco/patching/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d build/eco/patching -p0 --no-backup-if-mismatch -s -F0 < $$patch || exit 1; \
+	done
+	rsync -rc --delete build/eco/patching/ $(ECO_SOURCE)/
+	rm -rf build/eco/patching
