@@ -11,8 +11,29 @@ that cross it. Its ports are specified in Trentonite-L1D interface, and its
 design in Trentonite-L1D specification.
 
 Both levels are signed off, and ``make handoff`` writes the views below from
-the routed databases of both levels. Figures marked (est.) rest on an abstract
+the routed databases of the slice and of release 1.3's top. Figures marked (est.) rest on an abstract
 or on the typical-only SRAM models.
+
+
+Release 1.3
+===========
+
+Release 1.3 adds the read-only register ``WRAP_STALL`` at offset 0x020
+(Trentonite-L1D interface, section Wrap stall count). The change was made as
+an ECO on release 1.2's routed top, described in Trentonite-L1D
+specification, section Release 1.3 ECO, and ``make handoff`` gives the ECO's
+top as the block. For integration:
+
+* Ports, pins, pin order, outline, supply straps and reserved tracks are
+  those of release 1.2, and no start cell of the top moved. The slices are
+  release 1.2's, with the same layout, abstract and timing models.
+* The top's netlist, GDS, abstract, timing models and parasitics are new.
+  The abstract's pins and obstructions are made by the same script from the
+  ECO's database.
+* Chain 33 holds 32 more flops, the count's, at its ``scan_out`` end. They
+  reset to 0, so ``scan_out[33]`` is known after reset in ``func``.
+* A read of 0x020 now waits and crosses to ``clk_core`` like a ``STATUS``
+  read, where release 1.2 answered 0 with no wait state.
 
 
 Hand-off files
@@ -452,7 +473,7 @@ ends of chain n.
      - 1,392, 1,390, 1,390, 1,389
    * - 32 to 38
      - the top's ``clk_core`` registers
-     - 2,066 to 2,070
+     - 2,066 to 2,070, and 32 more on chain 33 since release 1.3
    * - 39
      - the top's ``clk_fabric`` registers
      - 48
