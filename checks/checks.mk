@@ -174,3 +174,25 @@ check-edge-spacing-fault:
 	else \
 	  echo "EDGE SPACING FAULT FAIL: the check missed an M4 wire over slice 0 (exit $$code)"; exit 1; \
 	fi
+
+# the wrap stall count loaded with 0xFFFF_FFF0 through its flops, then one wait at the wrap of more than
+# 16 cycles, which must leave it at 0xFFFF_FFFF, on the patched RTL and the ECO's synthesized and routed
+# netlists. the fault runs plant a count that wraps in a copy of the RTL, and a D pin tied low on the
+# count's top flop in a copy of the routed netlist.
+WRAP_STALL_SYNTH_NETLIST ?= build/l1d_eco/synth/l1d.v
+WRAP_STALL_FINAL_NETLIST ?= build/l1d_eco/final/l1d.v
+
+.PHONY: wrap-stall-saturation wrap-stall-saturation-fault
+
+wrap-stall-saturation: eco-source
+	status=0; \
+	checks/wrap_stall_saturation.sh rtl || status=1; \
+	WRAP_STALL_BUILD=build/checks/wrap_stall/synth checks/wrap_stall_saturation.sh netlist $(WRAP_STALL_SYNTH_NETLIST) || status=1; \
+	WRAP_STALL_BUILD=build/checks/wrap_stall/final checks/wrap_stall_saturation.sh netlist $(WRAP_STALL_FINAL_NETLIST) || status=1; \
+	exit $$status
+
+wrap-stall-saturation-fault: eco-source
+	status=0; \
+	checks/wrap_stall_saturation_fault.sh || status=1; \
+	checks/wrap_stall_saturation_fault.sh $(WRAP_STALL_FINAL_NETLIST) || status=1; \
+	exit $$status
