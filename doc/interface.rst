@@ -454,10 +454,11 @@ the data phase.
 
 The ERROR response takes two cycles. In the first ``ahb_hreadyout`` is 0 and
 ``ahb_hresp`` is 1, and in the second both are 1. ``ahb_hrdata`` is
-don't-care with an ERROR. At 1.0 GHz and 250 MHz a ``STATUS`` or
-``WRAP_STALL`` read takes 4 wait states and a counter read 5. The count depends on the phase of the two
-clocks, so the testbench must wait for ``ahb_hreadyout`` rather than count
-cycles.
+don't-care with an ERROR. At 1.0 GHz and 250 MHz a lone ``STATUS`` or
+``WRAP_STALL`` read takes 4 wait states and a counter read 5, and one issued
+right behind another core-register read can take one more. The count depends
+on the phase of the two clocks, so the testbench must wait for
+``ahb_hreadyout`` rather than count cycles.
 
 While ``rst_fabric_n`` is low the slave drives ``ahb_hreadyout`` 1,
 ``ahb_hresp`` 0 and ``ahb_hrdata`` 0, and it takes no transfer. Its master
@@ -546,11 +547,11 @@ Wrap stall count
 ----------------
 
 ``WRAP_STALL`` counts the cycles in which ``lsu_req_ready`` is held at 0 on
-every lane for an epoch wrap. A cycle counts when the next head of some lane is
-an acquire and the epoch would then enter a half whose sweep has not finished
-in every slice. That is the condition that holds ``lsu_req_ready``, and since
-``lsu_req_ready`` is driven from a register, each counted cycle is followed by
-one cycle with ``lsu_req_ready`` at 0 on all lanes. A sweep that is still busy
+every lane for an epoch wrap. A cycle counts when the head of some lane is an
+acquire that waits because the epoch would enter a half whose sweep has not
+finished in every slice. ``lsu_req_ready`` is driven from a register that
+looks one cycle ahead at the same condition, so the counted cycles are exactly
+those in which it is 0 on all lanes for the wrap. A sweep that is still busy
 while no acquire waits at a lane head counts nothing, even at epoch 127 or 255.
 
 A ``WRAP_STALL`` read has the responses, wait states and ERROR cases of a
