@@ -510,3 +510,60 @@ before and after are in ``runs/release_1.2.rst``.
      - The ECO buffers hold misses in both modes at both corners.
      - top sign-off ``slack``, ``make flat-timing``
 
+
+
+Change 1 review
+===============
+
+The plan of change 1, the wrap stall counter made as an ECO on release 1.2's routed top, was reviewed
+before the change, with the released project at hand. Each finding was checked against the released
+RTL and the sign-off command's notes and fixed in the plan. The ECO's figures are in
+``runs/release_1.3.rst``, and the bench runs named are those of the patched bench in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Lane 0 sends 255 acquires and stops, and lane 1 holds slice 5's sweep with missing stores. For
+       1,000 cycles the epoch manager's wait signal is 1 while every lane is ready and no acquire
+       waits, and a counter of that signal reads about 1,000 where the definition gives 0.
+     - high
+     - The count takes an acquire at a lane's head together with the wait signal, the registered form
+       of the condition that holds ``lsu_req_ready``.
+     - bench run ``epoch`` (that sequence against the patched model), and every read in the runs
+       ``ahb``, ``reset_core`` and ``reset_fabric``
+   * - E2
+     - 32 counter flops on a free-running leaf cost about 0.040 mW against 0.004 mW gated, and load the
+       leaf by about 16 fF where the frozen tree allows no buffer.
+     - medium
+     - Two clock gates of 16 flops each, enabled by the count or the reset, with ``scan_en`` as test
+       enable, each driving its flops through a clock buffer of the ECO.
+     - ECO sign-off ``clocks``, ``power`` and ``frozen``, ``make check-clock`` on the ECO's top
+   * - E3
+     - Saturation needs about 4.3e9 wait cycles, so the saturating branch stays uncovered and a
+       wrapping mutant survives.
+     - medium
+     - A bench of its own loads 0xFFFF_FFF0 by register name, since the sign-off bench may not reach
+       inside the design, and runs one wait of 78 cycles.
+     - ``make wrap-stall-saturation`` on the RTL and both netlists, and its fault run. The sign-off
+       bench leaves the saturating branch uncovered, and the two mutants of it built by hand survive
+       the sign-off bench.
+   * - E4
+     - "DEF equal to release 1.2's" has no committed reference, so a clean checkout cannot compare.
+     - low
+     - SHA-256 digests of release 1.2's top DEF, netlist and SPEF in ``eco/start.sha256``, checked
+       before the ECO starts.
+     - ``make -f tools/eco.mk start start-fault``
+   * - E5
+     - Data leaves the counters only by their delayed read port, and 0x020's core select code equals
+       ``STATUS``'s, so a decode alone returns ``STATUS``.
+     - low
+     - The count is a plain output, the slave sends select 010 for 0x020, and the core side's answer
+       picks the count for it.
+     - bench run ``ahb`` (``STATUS`` and ``WRAP_STALL`` back to back in both orders)

@@ -1,0 +1,161 @@
+===========
+Release 1.3
+===========
+
+Release 1.3 adds the read-only register ``WRAP_STALL`` at offset 0x020 as a functional ECO on release
+1.2's routed top (Trentonite-L1D specification, section Release 1.3 ECO). The RTL, the bench and every
+script that builds release 1.2 are unchanged. The change to the RTL, the reference model, the bench and
+the cases is in ``eco/``, and ``make -f tools/eco.mk final`` makes the ECO's top in ``build/l1d_eco``
+from release 1.2's routed database. The slice is release 1.2's.
+
+The figures below come from the whole sign-off run of the ECO with ``--record`` on commit ``3ab8e50``
+(SIGNOFF PASS, 30 checks passed) and from the ECO's own reports of the same build.
+
+Start
+=====
+
+Make rebuilt release 1.2's top from the frozen scripts. Its DEF, netlist and SPEF equal the digests in
+``eco/start.sha256``, and ``make -f tools/eco.mk start-fault`` shows the check refusing a DEF with one
+planted line:
+
+.. code-block:: text
+
+   ECO START FAIL l1d.def: 10d5546b32e0..., release 1.2 has 9f07cfeb00de...
+   ECO START PASS l1d.v 68973645ea3c...
+   ECO START PASS l1d.spef 80afec0829022...
+   ECO START FAULT PASS: the check refused a DEF with one planted line
+
+Netlist, placement and routing
+==============================
+
+Synthesis of the patched RTL gave 31,505 cells (31,237 for release 1.2). The cones of the 34 added
+registers and clock gates and of the 39 changed registers hold 318 gates, so the ECO may add 528 cells.
+79 gates of the old cones were left without a load and removed. All 355 new cells were placed within
+7.1 um of their targets with no start cell moved, and the router closed the 563 nets that were routed
+again with no violation.
+
+Four trials decided the method:
+
+* With the targets held 3 um from the slices' pin edges, the AHB cones' cells filled the spine's first
+  rows above the south-west slice, where the channel's nets come up to its pins. The router stopped with
+  902 violations, all between (90, 190) and (110, 210) um. With 10 um it closed with none.
+* Taken from the roots of their buffer trees, the leaves ran far. The reset register's net reached the
+  counter over hundreds of microns, and the first ECO missed setup at the counter by 278 ps. Each new
+  load now takes the nearest branch of its leaf's buffer tree.
+* The first whole sign-off run failed ``electrical`` and ``clocks``. The 34 scan-enable pins of the new
+  flops and gates gave the counters' branch of the scan-enable tree 0.45 ns of slew, and each clock gate
+  driving its 16 flops alone gave their clock pins 81 ps at TT against 60 ps. A buffer of their own
+  for the scan enable and a clock buffer behind each gate mended both.
+* A fan-out of 31 in the counter's cone came to 0.353 ns. The repair now mends slew over 270 ps at the
+  new cells, as the flow's own stages aim.
+
+The saturating counter's logic was written twice. With the saturation found from each half (two gate
+levels), synthesis read -1.8 ps where the plain compare read -44.6 ps, but the layout's repair needed
+130 cells against 97, so the plain compare stayed.
+
+Timing and repair
+=================
+
+The ECO times each mode at each corner in a session of its own, in OpenROAD's timer on the stage's DEF,
+with OpenRCX's extraction of that DEF and the constraints read as sign-off reads them. Three
+differences had to go before its figures agreed with sign-off's:
+
+* The flow's sessions read the stage's own constraints before the project's, and read hold at the L2
+  fill ports 10 ps better than sign-off.
+* The router's extraction of its own database read hold at FF 7 ps better than OpenRCX on the DEF.
+* The router's timer takes a different register as the reference of the output ports, and read the L2
+  outputs 8.5 ps worse.
+
+The kit's clock gate passes no rising edge while its test enable holds it open, so the registers behind
+the gates go untimed in the shift mode. The sessions read copies of the register libraries without that
+arc's condition (``make -f tools/eco.mk liberty``), and then agreed in the shift mode as well.
+
+The repair ran two rounds. The first found the counter 217 ps short at SS, 34 pins of new cells over
+270 ps of slew, and the first added scan flop 28.8 ps short of hold at FF, behind the chain's last flop
+on a free-running leaf. It buffered and sized the new cells alone and put three BUFx2 ahead of that
+flop. The second round left the counter 4.2 ps above zero and sized it again, and the third timing
+found nothing to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, the ECO's sessions
+     - ECO, its own sessions
+     - ECO, sign-off
+   * - setup at SS, func
+     - +54.3 ps
+     - +53.6 ps
+     - +53.571 ps
+   * - hold at SS, func
+     - +10.0 ps
+     - +10.0 ps
+     - +10.020 ps
+   * - setup at FF, func
+     - +173.9 ps
+     - +174.7 ps
+     - +174.657 ps
+   * - hold at FF, func
+     - +2.3 ps
+     - +2.3 ps
+     - +2.262 ps
+   * - setup at SS, shift
+     - +7,331.3 ps
+     - +7,231.3 ps
+     - +7,231.260 ps
+   * - hold at SS, shift
+     - +10.0 ps
+     - +10.0 ps
+     - +10.020 ps
+   * - setup at FF, shift
+     - +7,622.4 ps
+     - +7,571.0 ps
+     - +7,570.956 ps
+   * - hold at FF, shift
+     - +2.3 ps
+     - +2.3 ps
+     - +2.262 ps
+
+Every figure of the ECO's sessions is within 0.1 ps of sign-off's (finding L3 allows 5 ps). The worst
+paths are release 1.2's own: ``l2_req_ready`` into the L2 arbiter for setup and the L2 fill registers
+for hold.
+
+Sign-off
+========
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 79 changes
+           note: clock_tree: frozen.except allows 36 changes
+   SIGNOFF PASS l1d_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bar
+     - ECO
+   * - start cells moved
+     - 0
+     - 0
+   * - cells added
+     - at most 528 (1.5 x 352 cells of the cones)
+     - 429
+   * - setup at SS
+     - at least +31.1 ps
+     - +53.6 ps
+   * - hold at SS and FF, both modes
+     - met
+     - +2.3 ps at FF, +10.0 ps at SS
+   * - placed cells
+     - at most 50,000
+     - 48,548 (48,198)
+   * - block cell power at TT
+     - at most 40.13 mW
+     - 40.11 mW: top 12.874 mW (12.857) and eight slices of 3.405 mW
+
+The ``frozen`` check kept ports, pins, pin order, outline, the placement of every start cell and the
+clock tree, apart from the 79 removed gates and the 36 new cells of the clock tree (two gates, two clock
+buffers, 32 flops). ``equiv`` proved the final netlist equal to the resynthesized patched RTL, and
+``rtl`` matched it to the patched Verilog.
