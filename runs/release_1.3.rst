@@ -53,6 +53,32 @@ The saturating counter's logic was written twice. With the saturation found from
 levels), synthesis read -1.8 ps where the plain compare read -44.6 ps, but the layout's repair needed
 130 cells against 97, so the plain compare stayed.
 
+Bench
+=====
+
+The patched bench reads ``WRAP_STALL`` against the patched model in four of its twelve runs. The model
+bounds each read by the counts at its start and end. Run ``epoch`` plays row E1's sequence: 255
+acquires on lane 0 while lane 1's missing stores hold slice 5's sweep, 1,000 cycles with the sweep busy
+and the count unchanged, then one acquire that waits 77 cycles, counted cycle for cycle. Run ``ahb``
+reads all 1,015 offsets from 0x024 to 0xFFC (0 with no wait state) and ``STATUS`` and ``WRAP_STALL``
+back to back in both orders at four clock ratios. Runs ``reset_core`` and ``reset_fabric`` reset each
+domain in mid-count and mid-read and read in the first cycle after each reset. All runs together take
+4.6 s of simulation.
+
+The sign-off bench may not reach inside the design, so saturation has a bench of its own,
+``tb/l1d_wrap_stall_tb.sv`` in the patch, run by ``make wrap-stall-saturation``. It loads 0xFFFF_FFF0
+into the count by register name, on the RTL and on the synthesized and routed netlists, and reads
+0xFFFF_FFFF after a wait of 78 cycles. Its fault run refuses a count that wraps and a routed netlist with
+the top flop's D pin tied low (both read 0000003e).
+
+Coverage of the patched copy reached 99.7% of lines and 99.4% of branches. The saturating arm of the
+count (``l1d_perf_counters.sv`` line 140) is one of the two branches left, since only the saturation
+bench reaches it. The mutants check caught 29 of 30 and 20 of 20. Its draw put no mutant in the new
+logic, so 14 were built by hand and run once, outside the checks. The 12 that break the counting rule,
+the decode, the answer's select, the reset or enable, or a count bit were caught. Two survive the
+sign-off bench and are caught only by the saturation bench: the saturation test removed, and its
+all-ones constant changed.
+
 Timing and repair
 =================
 

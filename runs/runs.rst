@@ -472,3 +472,48 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 0
      - 9,130
      - slice p6 with the margins of b7: 12.86 mW of cells; layout of release 1.2
+   * - l1d_eco
+     - e1
+     - detailed routing
+     - -
+     - -
+     - -
+     - 104 (adjusted)
+     - 902
+     - -
+     - targets 3 um from the slices' pin edges: the router stopped beside the south-west slice's pins;
+       10 um closed with none (``runs/release_1.3.rst``)
+   * - l1d_eco
+     - e2
+     - sign-off
+     - +53.5 (sign-off)
+     - 0
+     - +2.3
+     - 80 (adjusted)
+     - 0
+     - 9,171
+     - leaves from their buffer trees' nearest branch; sign-off failed the new flops' scan-enable slew
+       (0.45 ns) and their clock-pin slew at TT (81 ps), and the ECO's own timing read hold 7 to 10 ps
+       better than sign-off
+   * - l1d_eco
+     - e3
+     - sign-off (part)
+     - +53.1 (sign-off)
+     - 0
+     - +2.3
+     - -
+     - -
+     - 9,171
+     - a scan-enable buffer and a clock buffer behind each gate: clocks passed, a fan-out of 31 in the
+       counter's cone still read 0.353 ns
+   * - l1d_eco
+     - e4
+     - sign-off
+     - +53.6 (sign-off)
+     - 0
+     - +2.3
+     - 64 (adjusted)
+     - 0
+     - 9,172
+     - slew repair of the new cells and timing in sign-off's order and timer: SIGNOFF PASS, the ECO's
+       figures within 0.1 ps of sign-off's; layout of release 1.3
