@@ -97,8 +97,22 @@ foreach inst [$block getInsts] {
     dict incr leaves [[$clock getNet] getName]
   }
 }
-set counter_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-eco_log "eco: counter clock branch $counter_clock ([dict get $leaves $counter_clock] registers)"
+set counter_leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+
+# the gates take the net ahead of that leaf's buffer, since on the leaf itself the gate and the clock
+# buffer behind it left the new flops 54 ps after the latest of the other registers, and the skew
+# across the hierarchy came to 102.6 ps at SS against 100
+set leaf_buffer ""
+foreach iterm [[$block findNet $counter_leaf] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf_buffer [$iterm getInst]
+  }
+}
+if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+  error "eco: the counters' leaf $counter_leaf has no clock buffer as driver"
+}
+set counter_clock [[[$leaf_buffer findITerm A] getNet] getName]
+eco_log "eco: counter clock branch $counter_clock, ahead of [$leaf_buffer getName] and its leaf $counter_leaf ([dict get $leaves $counter_leaf] registers)"
 
 proc cone_net {bit} {
   if {[dict exists $::new_nets $bit]} {
