@@ -34,7 +34,7 @@ registers and clock gates and of the 39 changed registers hold 318 gates, so the
 7.1 um of their targets with no start cell moved, and the router closed the 563 nets that were routed
 again with no violation.
 
-Four trials decided the method:
+Five trials decided the method:
 
 * With the targets held 3 um from the slices' pin edges, the AHB cones' cells filled the spine's first
   rows above the south-west slice, where the channel's nets come up to its pins. The router stopped with
@@ -48,6 +48,11 @@ Four trials decided the method:
   for the scan enable and a clock buffer behind each gate mended both.
 * A fan-out of 31 in the counter's cone came to 0.353 ns. The repair now mends slew over 270 ps at the
   new cells, as the flow's own stages aim.
+* With the gates on the counters' leaf net, the gate and its clock buffer left the new flops 54 ps
+  after the latest of the other registers, and the project's clock check read 102.6 ps of skew across
+  the hierarchy at SS against 100 ps. On the net ahead of that leaf's buffer the skew is 68.8 ps at SS
+  and 41.9 ps at FF, with 499.5 ps and 308.8 ps of insertion (48.7 ps and 479.3 ps at SS in release
+  1.2).
 
 The saturating counter's logic was written twice. With the saturation found from each half (two gate
 levels), synthesis read -1.8 ps where the plain compare read -44.6 ps, but the layout's repair needed
