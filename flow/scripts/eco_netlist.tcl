@@ -573,6 +573,10 @@ foreach inst $new_cells {
   }
 }
 lappend touched [[$buffer_input getNet] getName]
+
+# the clock trunks, the gates' own branches among them, keep to the trunk layers as in the flow's
+# routing: without that the router left 27 lengths of the counters' branch below M6
+source $::env(CLOCK_TRUNK_TCL)
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
