@@ -17,20 +17,20 @@ l1d,timed_endpoints,67488
 l1d,wire_length_um,1.45778e+06
 l1d_eco,bench_hit_bytes_per_cycle,64
 l1d_eco,bench_hit_latency_cycles,8
-l1d_eco,cell_area_um2,9172.15
-l1d_eco,cell_power_mw,12.7864
+l1d_eco,cell_area_um2,9172.28
+l1d_eco,cell_power_mw,12.7867
 l1d_eco,core_area_um2,203383
 l1d_eco,die_area_um2,203404
 l1d_eco,excepted_endpoints,376
 l1d_eco,exceptions,12
-l1d_eco,hold_slack_ns,0.002258
+l1d_eco,hold_slack_ns,0.002261
 l1d_eco,max_delays_ns,1
 l1d_eco,period_ns,1
-l1d_eco,power_mw,381.61
-l1d_eco,setup_slack_ns,0.053684
+l1d_eco,power_mw,381.611
+l1d_eco,setup_slack_ns,0.053374
 l1d_eco,synth_cells,31505
 l1d_eco,timed_endpoints,67620
-l1d_eco,wire_length_um,1.46415e+06
+l1d_eco,wire_length_um,1.4642e+06
 l1d_slice,bench_hit_bytes_per_cycle,64
 l1d_slice,bench_hit_latency_cycles,8
 l1d_slice,cell_area_um2,3073.1
