@@ -8,8 +8,12 @@ script that builds release 1.2 are unchanged. The change to the RTL, the referen
 the cases is in ``eco/``, and ``make -f tools/eco.mk final`` makes the ECO's top in ``build/l1d_eco``
 from release 1.2's routed database. The slice is release 1.2's.
 
-The figures below come from the whole sign-off run of the ECO with ``--record`` on commit ``3ab8e50``
-(SIGNOFF PASS, 30 checks passed) and from the ECO's own reports of the same build.
+The ECO's last layout was built from commit ``6c9729b``. Its figures below come from the ECO's own
+reports and from sign-off runs of that layout with ``--only`` (size, slack, placement, routing, power,
+ir, frozen and goals, with ``--record``). The last whole sign-off run of the ECO, SIGNOFF PASS with 30
+checks passed, judged the layout of commit ``3ab8e50`` (trial e4 below), which differs from the last
+in how the two clock gates hang on the tree and how their trunks are routed. The release run of
+``make signoff`` from a clean checkout is described in section Release run.
 
 Start
 =====
@@ -50,9 +54,12 @@ Five trials decided the method:
   new cells, as the flow's own stages aim.
 * With the gates on the counters' leaf net, the gate and its clock buffer left the new flops 54 ps
   after the latest of the other registers, and the project's clock check read 102.6 ps of skew across
-  the hierarchy at SS against 100 ps. On the net ahead of that leaf's buffer the skew is 68.8 ps at SS
-  and 41.9 ps at FF, with 499.5 ps and 308.8 ps of insertion (48.7 ps and 479.3 ps at SS in release
-  1.2).
+  the hierarchy at SS against 100 ps. On the net ahead of that leaf's buffer the skew was 68.8 ps.
+* That net is a clock trunk, and the router ran 27 lengths of it below M6, which the rule check
+  refuses and which stopped the first release run in its hand-off. Every routing stage of the ECO now
+  holds the trunks to M6 and M7 as the flow does. The rule check then found none, and the skew is
+  72.5 ps at SS and 43.0 ps at FF, with 503.2 ps and 309.9 ps of insertion (48.7 ps and 479.3 ps at SS
+  in release 1.2).
 
 The saturating counter's logic was written twice. With the saturation found from each half (two gate
 levels), synthesis read -1.8 ps where the plain compare read -44.6 ps, but the layout's repair needed
@@ -101,11 +108,11 @@ The kit's clock gate passes no rising edge while its test enable holds it open, 
 the gates go untimed in the shift mode. The sessions read copies of the register libraries without that
 arc's condition (``make -f tools/eco.mk liberty``), and then agreed in the shift mode as well.
 
-The repair ran two rounds. The first found the counter 217 ps short at SS, 34 pins of new cells over
-270 ps of slew, and the first added scan flop 28.8 ps short of hold at FF, behind the chain's last flop
-on a free-running leaf. It buffered and sized the new cells alone and put three BUFx2 ahead of that
-flop. The second round left the counter 4.2 ps above zero and sized it again, and the third timing
-found nothing to repair.
+The repair ran two rounds. The first found the counter 230 ps short at SS, 34 pins of new cells over
+270 ps of slew, and the first added scan flop 15.6 ps short of hold at FF, behind the chain's last flop
+on a free-running leaf. It buffered and sized the new cells alone and put two BUFx2 ahead of that flop.
+The second round found the counter at +31.1 ps and sized it again, and the third timing found nothing
+to repair.
 
 .. list-table::
    :header-rows: 1
@@ -116,36 +123,36 @@ found nothing to repair.
      - ECO, sign-off
    * - setup at SS, func
      - +54.3 ps
-     - +53.6 ps
-     - +53.571 ps
+     - +53.4 ps
+     - +53.374 ps
    * - hold at SS, func
      - +10.0 ps
-     - +10.0 ps
-     - +10.020 ps
+     - +10.1 ps
+     - +10.092 ps
    * - setup at FF, func
      - +173.9 ps
-     - +174.7 ps
-     - +174.657 ps
+     - +174.0 ps
+     - +174.035 ps
    * - hold at FF, func
      - +2.3 ps
      - +2.3 ps
-     - +2.262 ps
+     - +2.261 ps
    * - setup at SS, shift
      - +7,331.3 ps
-     - +7,231.3 ps
-     - +7,231.260 ps
+     - +7,224.9 ps
+     - +7,224.928 ps
    * - hold at SS, shift
      - +10.0 ps
-     - +10.0 ps
-     - +10.020 ps
+     - +10.1 ps
+     - +10.092 ps
    * - setup at FF, shift
      - +7,622.4 ps
-     - +7,571.0 ps
-     - +7,570.956 ps
+     - +7,567.3 ps
+     - +7,567.296 ps
    * - hold at FF, shift
      - +2.3 ps
      - +2.3 ps
-     - +2.262 ps
+     - +2.261 ps
 
 Every figure of the ECO's sessions is within 0.1 ps of sign-off's (finding L3 allows 5 ps). The worst
 paths are release 1.2's own: ``l2_req_ready`` into the L2 arbiter for setup and the L2 fill registers
@@ -154,12 +161,17 @@ for hold.
 Sign-off
 ========
 
+The whole run of trial e4's layout:
+
 .. code-block:: text
 
    PASS  frozen       7 of 7 items passed
            note: placement: frozen.except allows 79 changes
            note: clock_tree: frozen.except allows 36 changes
    SIGNOFF PASS l1d_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The runs of the last layout with ``--only`` passed size, slack, placement, routing, power, ir and
+frozen. Their ``goals`` item failed only on the two bench figures, which such a run does not measure.
 
 .. list-table::
    :header-rows: 1
@@ -175,18 +187,49 @@ Sign-off
      - 429
    * - setup at SS
      - at least +31.1 ps
-     - +53.6 ps
+     - +53.4 ps
    * - hold at SS and FF, both modes
      - met
-     - +2.3 ps at FF, +10.0 ps at SS
+     - +2.3 ps at FF, +10.1 ps at SS
    * - placed cells
      - at most 50,000
      - 48,548 (48,198)
    * - block cell power at TT
      - at most 40.13 mW
-     - 40.11 mW: top 12.874 mW (12.857) and eight slices of 3.405 mW
+     - 40.03 mW on the patched bench's workload (goal met), 40.12 mW on release 1.2's (section Power)
+
+Power
+=====
+
+Sign-off's power runs the bench's workload run on the final netlist. The patched bench ends that run
+with one more register read, of ``WRAP_STALL``, which adds quiet cycles and lowers the average. On the
+last layout sign-off read the top's cells at 12.787 mW with the patched bench, and 12.878 mW in a run
+of its ``power`` check alone with release 1.2's bench and the patched RTL, outside the checks. The rise
+over release 1.2's 12.857 mW, counted on the same workload, is 0.021 mW, and the block's 40.12 mW is
+within the 40.13 mW of the goal. The goal itself is judged on the patched bench's run (40.03 mW). The
+layout of trial e4 read 12.874 mW on release 1.2's bench.
 
 The ``frozen`` check kept ports, pins, pin order, outline, the placement of every start cell and the
 clock tree, apart from the 79 removed gates and the 36 new cells of the clock tree (two gates, two clock
-buffers, 32 flops). ``equiv`` proved the final netlist equal to the resynthesized patched RTL, and
-``rtl`` matched it to the patched Verilog.
+buffers, 32 flops). In the whole run of trial e4, ``equiv`` proved the final netlist equal to the
+resynthesized patched RTL and ``rtl`` matched it to the patched Verilog.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout did not complete in this release's work,
+and release 1.3 is not signed off as a release:
+
+* A clean clone of commit ``94f51ee`` built every level with ``make signoff-layout`` (16 minutes). Its
+  slice and release 1.2 top equal the working build's and ``eco/start.sha256``, and its ECO's DEF,
+  netlist and SPEF equal the working build's byte for byte.
+* ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit ``656f592`` laid out every level
+  and stopped in the hand-off, where the rule check found 27 lengths of a clock trunk below M6 on the
+  ECO's top (trial e5). Its second call of the slice's hand-off had rewritten the slice's views, so the
+  top and the ECO were laid out again, as every second ``make signoff`` in one build does.
+* The same in a clean clone of commit ``6c9729b`` passed the start check and rebuilt the ECO's DEF and
+  netlist equal to the working build's, then stopped when the disk filled while it copied the ECO's
+  GDS, with other runs of this work beside it.
+
+The sign-off verdicts of the last layout therefore come from the working build: the runs with
+``--only`` above, and a whole run of the ECO described below where it completed.

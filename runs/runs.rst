@@ -516,4 +516,26 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 0
      - 9,172
      - slew repair of the new cells and timing in sign-off's order and timer: SIGNOFF PASS, the ECO's
-       figures within 0.1 ps of sign-off's; layout of release 1.3
+       figures within 0.1 ps of sign-off's; the own clock check read 102.6 ps of skew against 100
+   * - l1d_eco
+     - e5
+     - sign-off (part)
+     - +53.7 (sign-off)
+     - 0
+     - +2.3
+     - 64 (adjusted)
+     - 0
+     - 9,172
+     - gates ahead of the counters' leaf buffer: skew 68.8 ps; the release run's rule check then found
+       27 trunk lengths below M6
+   * - l1d_eco
+     - e6
+     - sign-off (part)
+     - +53.4 (sign-off)
+     - 0
+     - +2.3
+     - 64 (adjusted)
+     - 0
+     - 9,172
+     - trunks held to M6 and M7 in every routing stage: rule check clean, skew 72.5 ps; layout of
+       release 1.3
