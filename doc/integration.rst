@@ -10,9 +10,11 @@ one M6 track in four over each slice row free for nets of the compute unit
 that cross it. Its ports are specified in Trentonite-L1D interface, and its
 design in Trentonite-L1D specification.
 
-Both levels are signed off, and ``make handoff`` writes the views below from
-the routed databases of the slice and of release 1.3's top. Figures marked (est.) rest on an abstract
-or on the typical-only SRAM models.
+``make handoff`` writes the views below from the routed databases of the slice
+and of release 1.3's top. The slice and release 1.2's top are signed off.
+Release 1.3's top has passed sign-off in the working build but not yet in a
+release run from a clean checkout (``runs/release_1.3.rst``). Figures marked
+(est.) rest on an abstract or on the typical-only SRAM models.
 
 
 Release 1.3
