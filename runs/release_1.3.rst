@@ -9,10 +9,10 @@ the cases is in ``eco/``, and ``make -f tools/eco.mk final`` makes the ECO's top
 from release 1.2's routed database. The slice is release 1.2's.
 
 The ECO's last layout was built from commit ``6c9729b``. Its figures below come from the ECO's own
-reports and from sign-off runs of that layout with ``--only`` (size, slack, placement, routing, power,
-ir, frozen and goals, with ``--record``). The last whole sign-off run of the ECO, SIGNOFF PASS with 30
-checks passed, judged the layout of commit ``3ab8e50`` (trial e4 below), which differs from the last
-in how the two clock gates hang on the tree and how their trunks are routed. The release run of
+reports, from a sign-off run of that layout with ``--only`` (size, slack, placement, routing, power,
+ir, frozen and goals) and ``--record``, and from a whole sign-off run of it in the working build on
+commit ``6a2b6d6``, which gave SIGNOFF PASS with 31 checks passed, the record among them. An earlier
+whole run judged the layout of trial e4 below. The release run of
 ``make signoff`` from a clean checkout is described in section Release run.
 
 Start
@@ -161,17 +161,20 @@ for hold.
 Sign-off
 ========
 
-The whole run of trial e4's layout:
+The whole run of the last layout:
 
 .. code-block:: text
 
    PASS  frozen       7 of 7 items passed
            note: placement: frozen.except allows 79 changes
            note: clock_tree: frozen.except allows 36 changes
-   SIGNOFF PASS l1d_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: ... setup_slack_ns=0.053374 hold_slack_ns=0.002261 ... cell_power_mw=12.787
+   SIGNOFF PASS l1d_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The runs of the last layout with ``--only`` passed size, slack, placement, routing, power, ir and
-frozen. Their ``goals`` item failed only on the two bench figures, which such a run does not measure.
+The own checks on the same layout, with release 1.2's slice, include flat timing across the hierarchy:
+setup +63.2 ps and hold +2.0 ps at SS in the functional mode (+0.1 ps in release 1.2, finding L4), hold
++2.3 ps at FF, and +5.5 ps at FF in the shift mode. Flat timing read the top's hand-off parasitics,
+which are extracted as sign-off extracts them.
 
 .. list-table::
    :header-rows: 1
@@ -231,5 +234,6 @@ and release 1.3 is not signed off as a release:
   netlist equal to the working build's, then stopped when the disk filled while it copied the ECO's
   GDS, with other runs of this work beside it.
 
-The sign-off verdicts of the last layout therefore come from the working build: the runs with
-``--only`` above, and a whole run of the ECO described below where it completed.
+The sign-off verdicts of the last layout therefore come from the working build, where the whole run
+of the ECO gave SIGNOFF PASS. The slice and release 1.2's top were not run again there, and their
+verdicts are those of release 1.2.
