@@ -12,8 +12,8 @@ design in Trentonite-L1D specification.
 
 ``make handoff`` writes the views below from the routed databases of the slice
 and of release 1.3's top. The slice and release 1.2's top are signed off.
-Release 1.3's top has passed sign-off in the working build but not yet in a
-release run from a clean checkout (``runs/release_1.3.rst``). Figures marked
+Release 1.3's top has passed sign-off and the own checks in the working build
+but not yet in a release run from a clean checkout (``runs/release_1.3.rst``). Figures marked
 (est.) rest on an abstract or on the typical-only SRAM models.
 
 

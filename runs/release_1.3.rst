@@ -174,7 +174,10 @@ The whole run of the last layout:
 The own checks on the same layout, with release 1.2's slice, include flat timing across the hierarchy:
 setup +63.2 ps and hold +2.0 ps at SS in the functional mode (+0.1 ps in release 1.2, finding L4), hold
 +2.3 ps at FF, and +5.5 ps at FF in the shift mode. Flat timing read the top's hand-off parasitics,
-which are extracted as sign-off extracts them.
+which are extracted as sign-off extracts them. ``make own-checks TOP_BUILD=build/l1d_eco`` ended with
+status 0 (every check and every planted fault, the clock gates' verdict with 87 gates among them), and
+``make eco-checks`` passed the start digests, the saturation bench on the RTL and both netlists, and
+both their fault runs.
 
 .. list-table::
    :header-rows: 1
