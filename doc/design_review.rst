@@ -518,7 +518,8 @@ Change 1 review
 The plan of change 1, the wrap stall counter made as an ECO on release 1.2's routed top, was reviewed
 before the change, with the released project at hand. Each finding was checked against the released
 RTL and the sign-off command's notes and fixed in the plan. The ECO's figures are in
-``runs/release_1.3.rst``, and the bench runs named are those of the patched bench in ``eco/``.
+``runs/release_1.3.rst`` and ``runs/eco_wrap_stall.rst``, and the bench runs named are those of the
+patched bench in ``eco/``. Rows L1 to L5 are the findings of the reading of release 1.2's record.
 
 .. list-table::
    :header-rows: 1
@@ -567,3 +568,41 @@ RTL and the sign-off command's notes and fixed in the plan. The ECO's figures ar
      - The count is a plain output, the slave sends select 010 for 0x020, and the core side's answer
        picks the count for it.
      - bench run ``ahb`` (``STATUS`` and ``WRAP_STALL`` back to back in both orders)
+   * - L1
+     - ``make signoff`` was never run end to end on release 1.2, nor from a clean checkout, and its exit
+       status was shown only with stand-ins.
+     - high
+     - Release 1.3's release run: a clean clone of the release commit with an empty build folder runs
+       ``make signoff SIGNOFF_FLAGS=--release`` end to end, and its wall time, exit status and three
+       verdicts are recorded.
+     - the release run of commit ``0c9f9c8`` (``runs/release_1.3.rst``, section Release run): exit
+       status 0 in 6,974 s, SIGNOFF PASS for ``l1d_slice``, ``l1d`` and ``l1d_eco``
+   * - L2
+     - ``runs/release_1.2.rst`` has no worst-path excerpts and no picture.
+     - low
+     - The release record carries both for each level.
+     - ``runs/release_1.3.rst``, sections Release run and Worst paths, from the release run's reports
+   * - L3
+     - Top setup moved from +8.5 to +59.2 ps between tops that differed only in the slice's pin band,
+       and the flow's own figure lay up to 14 ps above sign-off's.
+     - medium
+     - The ECO times every stage as sign-off does (OpenRCX on the DEF, the project's SDC, one corner a
+       session) and is held to sign-off's figures within 5 ps. The parts of the gap are measured one
+       input at a time.
+     - ``runs/release_1.3.rst`` (the ECO within 0.1 ps of sign-off in all eight figures) and
+       ``make -f tools/timing_gap.mk`` (``runs/eco_wrap_stall.rst``, section The flow's timing against
+       sign-off's)
+   * - L4
+     - Hold in flat timing at SS is +0.1 ps, on a path not named.
+     - medium
+     - The path is named and traced in the release record; flat timing stays an own check with hold
+       above 0 at SS.
+     - ``make flat-timing`` in the release run (hold +2.0 ps at SS) and
+       ``flow/scripts/flat_worst_path.sh`` (``runs/release_1.3.rst``, section Findings)
+   * - L5
+     - The top's global route exceeds the adjusted capacity on 9,116 gcell edges, against 589 in
+       release 1.1.
+     - low
+     - Where they lie is stated in the run table; all have free tracks and detailed routing is clean.
+     - ``flow/scripts/congestion_regions.py`` on release 1.2's global-route report (``runs/runs.rst``,
+       row b8); sign-off ``routing`` in the release run

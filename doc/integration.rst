@@ -11,9 +11,9 @@ that cross it. Its ports are specified in Trentonite-L1D interface, and its
 design in Trentonite-L1D specification.
 
 ``make handoff`` writes the views below from the routed databases of the slice
-and of release 1.3's top. The slice and release 1.2's top are signed off.
-Release 1.3's top has passed sign-off and the own checks in the working build
-but not yet in a release run from a clean checkout (``runs/release_1.3.rst``). Figures marked
+and of release 1.3's top. The slice, release 1.2's top and release 1.3's top
+are signed off, in the release run of commit ``0c9f9c8`` from a clean checkout
+(``runs/release_1.3.rst``). Figures marked
 (est.) rest on an abstract or on the typical-only SRAM models.
 
 

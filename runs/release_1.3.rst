@@ -6,64 +6,117 @@ Release 1.3 adds the read-only register ``WRAP_STALL`` at offset 0x020 as a func
 1.2's routed top (Trentonite-L1D specification, section Release 1.3 ECO). The RTL, the bench and every
 script that builds release 1.2 are unchanged. The change to the RTL, the reference model, the bench and
 the cases is in ``eco/``, and ``make -f tools/eco.mk final`` makes the ECO's top in ``build/l1d_eco``
-from release 1.2's routed database. The slice is release 1.2's.
+from release 1.2's routed database. The slice is release 1.2's. The ECO itself (cones, cells, nets,
+trials, repair, and the flow's timing against sign-off's) is recorded in ``runs/eco_wrap_stall.rst``.
 
-The ECO's last layout was built from commit ``6c9729b``. Its figures below come from the ECO's own
-reports, from a sign-off run of that layout with ``--only`` (size, slack, placement, routing, power,
-ir, frozen and goals) and ``--record``, and from a whole sign-off run of it in the working build on
-commit ``6a2b6d6``, which gave SIGNOFF PASS with 31 checks passed, the record among them. An earlier
-whole run judged the layout of trial e4 below. The release run of
-``make signoff`` from a clean checkout is described in section Release run.
+Release 1.3 is commit ``0c9f9c8``. Its release run below gave SIGNOFF PASS for the slice, release 1.2's
+top and the ECO, and every own check passed. The commits after it add records and two analysis scripts
+(``tools/timing_gap.mk``, ``flow/scripts/flat_worst_path.sh``) that ``make signoff`` does not run.
 
-Start
-=====
+Release run
+===========
 
-Make rebuilt release 1.2's top from the frozen scripts. Its DEF, netlist and SPEF equal the digests in
-``eco/start.sha256``, and ``make -f tools/eco.mk start-fault`` shows the check refusing a DEF with one
-planted line:
+A clean clone of commit ``0c9f9c8`` in a new folder, with ``build`` linked to an empty folder under
+``/var/cache``, ran ``make signoff SIGNOFF_FLAGS=--release`` end to end with nothing else on the
+machine. It started at 12:38:42 UTC and ended at 14:34:56 UTC, a wall time of 6,974 s (1 h 56 min), with
+exit status 0. It laid out all three levels from committed files, passed the start check
+(``eco/start.sha256``), gave the three verdicts below, and ran every own check and the ECO's checks.
+Its slice, release 1.2 top and ECO DEFs and the ECO's netlist equal those of the working build byte for
+byte, so the figures of the working build's runs stand for the release's.
 
 .. code-block:: text
 
-   ECO START FAIL l1d.def: 10d5546b32e0..., release 1.2 has 9f07cfeb00de...
-   ECO START PASS l1d.v 68973645ea3c...
-   ECO START PASS l1d.spef 80afec0829022...
-   ECO START FAULT PASS: the check refused a DEF with one planted line
+   ECO START PASS l1d.def 9f07cfeb00de39be33fd96f7c3ee2458679976cc09b88aa7109805a947cd22f0
+   SIGNOFF PASS l1d_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       7 of 7 items passed, 210 s
+           note: placement: frozen.except allows 79 changes
+           note: clock_tree: frozen.except allows 36 changes
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS l1d_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   RULE CHECK l1d_slice PASS / RULE CHECK l1d PASS / SHARE CHECK PASS
+   CLOCK TREE l1d_slice SS PASS / CLOCK TREE l1d SS PASS / CLOCK TREE l1d_slice FF PASS / CLOCK TREE l1d FF PASS
+   SCAN SHIFT PASS l1d_slice / SCAN SHIFT PASS l1d (chain 33 length 2100, mismatches 0)
+   RESET X PASS l1d_slice / RESET X PASS l1d / FLAT TIMING PASS
+   MODEL CHECK slow PASS / MODEL CHECK typical PASS / MODEL CHECK fast PASS
+   SDC CHECK PASS l1d_func: worst setup slack at SS 53.374 ps resolved against 53.374 ps original (+0.000)
+   WRAP STALL SATURATION PASS rtl / netlist build/l1d_eco/synth/l1d.v / netlist build/l1d_eco/final/l1d.v
 
-Netlist, placement and routing
-==============================
+(Excerpt of the run's log, lines joined with ``/``. Every planted fault of the own checks was refused
+as well; the fault runs print FAIL lines for the faults they plant, such as ``ECO START FAIL`` and
+``MODEL CHECK fast FAIL``, and pass.)
 
-Synthesis of the patched RTL gave 31,505 cells (31,237 for release 1.2). The cones of the 34 added
-registers and clock gates and of the 39 changed registers hold 318 gates, so the ECO may add 528 cells.
-79 gates of the old cones were left without a load and removed. All 355 new cells were placed within
-7.1 um of their targets with no start cell moved, and the router closed the 563 nets that were routed
-again with no violation.
+Earlier attempts in this release's work did not complete: one stopped in the hand-off on 27 clock-trunk
+lengths below M6 (trial e5, fixed), and one when the disk filled with other runs beside it. Each call of
+``make signoff`` after the first in one build rewrites the slice's views and so lays out the top and the
+ECO again; the release run is a single call in an empty build.
 
-Five trials decided the method:
+.. image:: ../doc/images/l1d_routed.png
+   :width: 560
 
-* With the targets held 3 um from the slices' pin edges, the AHB cones' cells filled the spine's first
-  rows above the south-west slice, where the channel's nets come up to its pins. The router stopped with
-  902 violations, all between (90, 190) and (110, 210) um. With 10 um it closed with none.
-* Taken from the roots of their buffer trees, the leaves ran far. The reset register's net reached the
-  counter over hundreds of microns, and the first ECO missed setup at the counter by 278 ps. Each new
-  load now takes the nearest branch of its leaf's buffer tree.
-* The first whole sign-off run failed ``electrical`` and ``clocks``. The 34 scan-enable pins of the new
-  flops and gates gave the counters' branch of the scan-enable tree 0.45 ns of slew, and each clock gate
-  driving its 16 flops alone gave their clock pins 81 ps at TT against 60 ps. A buffer of their own
-  for the scan enable and a clock buffer behind each gate mended both.
-* A fan-out of 31 in the counter's cone came to 0.353 ns. The repair now mends slew over 270 ps at the
-  new cells, as the flow's own stages aim.
-* With the gates on the counters' leaf net, the gate and its clock buffer left the new flops 54 ps
-  after the latest of the other registers, and the project's clock check read 102.6 ps of skew across
-  the hierarchy at SS against 100 ps. On the net ahead of that leaf's buffer the skew was 68.8 ps.
-* That net is a clock trunk, and the router ran 27 lengths of it below M6, which the rule check
-  refuses and which stopped the first release run in its hand-off. Every routing stage of the ECO now
-  holds the trunks to M6 and M7 as the flow does. The rule check then found none, and the skew is
-  72.5 ps at SS and 43.0 ps at FF, with 503.2 ps and 309.9 ps of insertion (48.7 ps and 479.3 ps at SS
-  in release 1.2).
+The ECO's routed top, drawn by ``make -f tools/top.mk picture`` from the release run's final DEF and
+scaled to 560 pixels. The pink vertical wires over the second slice of the north row are nets that run
+from the north edge's L2 pins to the spine, the fill data among them (finding L5). The slice's routed picture is release 1.2's
+(``doc/images/l1d_slice_routed.png``), since the slice did not change.
 
-The saturating counter's logic was written twice. With the saturation found from each half (two gate
-levels), synthesis read -1.8 ps where the plain compare read -44.6 ps, but the layout's repair needed
-130 cells against 97, so the plain compare stayed.
+Worst paths
+===========
+
+The worst setup path at SS and the worst hold path at FF in the functional mode, from the release run's
+``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of each level (times in ns):
+
+.. code-block:: text
+
+   l1d_slice, setup at SS
+   Startpoint: epoch_current[0] (input port clocked by clk_core)
+   Endpoint: u_replace.tree[28][1]$_SDFFE_PP0P_
+                                           1.1092   data required time
+                                          -0.9602   data arrival time
+                                           0.1490   slack (MET)
+
+   l1d_slice, hold at FF
+   Startpoint: u_tag.tag_wdata[112]$_DFF_P_
+   Endpoint: u_data.data_wdata[78]$_DFF_P_
+                                           0.1224   data required time
+                                          -0.1296   data arrival time
+                                           0.0073   slack (MET)
+
+   l1d (release 1.2, the ECO's start), setup at SS
+   Startpoint: l2_req_ready (input port clocked by clk_core)
+   Endpoint: u_l2_arb.l2_req_id[3]$_DFFE_PP_
+                                 0.5500    1.0115 v input external delay
+                                           1.3424   data required time
+                                          -1.2882   data arrival time
+                                           0.0543   slack (MET)
+
+   l1d (release 1.2), hold at FF
+   Startpoint: u_fill_router.gen_entry[0].stored_data[87]$_DFF_P_
+   Endpoint: u_fill_router.fill_data[87]$_DFF_P_
+                                           0.3137   data required time
+                                          -0.3160   data arrival time
+                                           0.0023   slack (MET)
+
+   l1d_eco (release 1.3), setup at SS
+   Startpoint: l2_req_ready (input port clocked by clk_core)
+   Endpoint: u_l2_arb.l2_req_id[3]$_DFFE_PP_
+                                 0.5500    1.0124 v input external delay
+                                           1.3425   data required time
+                                          -1.2891   data arrival time
+                                           0.0534   slack (MET)
+
+   l1d_eco (release 1.3), hold at FF
+   Startpoint: u_fill_router.gen_entry[0].stored_data[87]$_DFF_P_
+   Endpoint: u_fill_router.fill_data[87]$_DFF_P_
+                                           0.3137   data required time
+                                          -0.3160   data arrival time
+                                           0.0023   slack (MET)
+
+At SS the slice's worst hold path is the input ``req_wdata[67]`` into ``u_in.g_entry[1].wdata[67]``
+(+10.3 ps), and the top's is the input ``l2_fill_data[156]`` into
+``u_fill_router.gen_entry[1].stored_data[156]`` (+10.0 ps in release 1.2, +10.1 ps in the ECO). The
+top's setup paths at SS are release 1.2's: the ECO moved the arrival that the input's budget refers to
+by 0.9 ps.
 
 Bench
 =====
@@ -91,77 +144,11 @@ the decode, the answer's select, the reset or enable, or a count bit were caught
 sign-off bench and are caught only by the saturation bench: the saturation test removed, and its
 all-ones constant changed.
 
-Timing and repair
-=================
-
-The ECO times each mode at each corner in a session of its own, in OpenROAD's timer on the stage's DEF,
-with OpenRCX's extraction of that DEF and the constraints read as sign-off reads them. Three
-differences had to go before its figures agreed with sign-off's:
-
-* The flow's sessions read the stage's own constraints before the project's, and read hold at the L2
-  fill ports 10 ps better than sign-off.
-* The router's extraction of its own database read hold at FF 7 ps better than OpenRCX on the DEF.
-* The router's timer takes a different register as the reference of the output ports, and read the L2
-  outputs 8.5 ps worse.
-
-The kit's clock gate passes no rising edge while its test enable holds it open, so the registers behind
-the gates go untimed in the shift mode. The sessions read copies of the register libraries without that
-arc's condition (``make -f tools/eco.mk liberty``), and then agreed in the shift mode as well.
-
-The repair ran two rounds. The first found the counter 230 ps short at SS, 34 pins of new cells over
-270 ps of slew, and the first added scan flop 15.6 ps short of hold at FF, behind the chain's last flop
-on a free-running leaf. It buffered and sized the new cells alone and put two BUFx2 ahead of that flop.
-The second round found the counter at +31.1 ps and sized it again, and the third timing found nothing
-to repair.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.2, the ECO's sessions
-     - ECO, its own sessions
-     - ECO, sign-off
-   * - setup at SS, func
-     - +54.3 ps
-     - +53.4 ps
-     - +53.374 ps
-   * - hold at SS, func
-     - +10.0 ps
-     - +10.1 ps
-     - +10.092 ps
-   * - setup at FF, func
-     - +173.9 ps
-     - +174.0 ps
-     - +174.035 ps
-   * - hold at FF, func
-     - +2.3 ps
-     - +2.3 ps
-     - +2.261 ps
-   * - setup at SS, shift
-     - +7,331.3 ps
-     - +7,224.9 ps
-     - +7,224.928 ps
-   * - hold at SS, shift
-     - +10.0 ps
-     - +10.1 ps
-     - +10.092 ps
-   * - setup at FF, shift
-     - +7,622.4 ps
-     - +7,567.3 ps
-     - +7,567.296 ps
-   * - hold at FF, shift
-     - +2.3 ps
-     - +2.3 ps
-     - +2.261 ps
-
-Every figure of the ECO's sessions is within 0.1 ps of sign-off's (finding L3 allows 5 ps). The worst
-paths are release 1.2's own: ``l2_req_ready`` into the L2 arbiter for setup and the L2 fill registers
-for hold.
-
 Sign-off
 ========
 
-The whole run of the last layout:
+The ECO's whole run, in the working build on commit ``6a2b6d6`` and again in the release run with the
+same figures:
 
 .. code-block:: text
 
@@ -175,7 +162,7 @@ The own checks on the same layout, with release 1.2's slice, include flat timing
 setup +63.2 ps and hold +2.0 ps at SS in the functional mode (+0.1 ps in release 1.2, finding L4), hold
 +2.3 ps at FF, and +5.5 ps at FF in the shift mode. Flat timing read the top's hand-off parasitics,
 which are extracted as sign-off extracts them. ``make own-checks TOP_BUILD=build/l1d_eco`` ended with
-status 0 (every check and every planted fault, the clock gates' verdict with 87 gates among them), and
+status 0 in the working build and again in the release run (every check and every planted fault, the clock gates' verdict with 87 gates among them), and
 ``make eco-checks`` passed the start digests, the saturation bench on the RTL and both netlists, and
 both their fault runs.
 
@@ -220,23 +207,27 @@ clock tree, apart from the 79 removed gates and the 36 new cells of the clock tr
 buffers, 32 flops). In the whole run of trial e4, ``equiv`` proved the final netlist equal to the
 resynthesized patched RTL and ``rtl`` matched it to the patched Verilog.
 
-Release run
-===========
+Findings of the reading of release 1.2
+======================================
 
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout did not complete in this release's work,
-and release 1.3 is not signed off as a release:
-
-* A clean clone of commit ``94f51ee`` built every level with ``make signoff-layout`` (16 minutes). Its
-  slice and release 1.2 top equal the working build's and ``eco/start.sha256``, and its ECO's DEF,
-  netlist and SPEF equal the working build's byte for byte.
-* ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit ``656f592`` laid out every level
-  and stopped in the hand-off, where the rule check found 27 lengths of a clock trunk below M6 on the
-  ECO's top (trial e5). Its second call of the slice's hand-off had rewritten the slice's views, so the
-  top and the ECO were laid out again, as every second ``make signoff`` in one build does.
-* The same in a clean clone of commit ``6c9729b`` passed the start check and rebuilt the ECO's DEF and
-  netlist equal to the working build's, then stopped when the disk filled while it copied the ECO's
-  GDS, with other runs of this work beside it.
-
-The sign-off verdicts of the last layout therefore come from the working build, where the whole run
-of the ECO gave SIGNOFF PASS. The slice and release 1.2's top were not run again there, and their
-verdicts are those of release 1.2.
+* **L1** (``make signoff`` never run end to end from a clean checkout): closed by the release run
+  above, with its wall time, exit status and the three verdicts.
+* **L2** (no worst-path excerpts or picture in the release record): this record has both, for each
+  level, in sections Release run and Worst paths.
+* **L3** (the flow's figure up to 14 ps above sign-off's): the ECO's timing agrees with sign-off's
+  within 0.1 ps. The parts of the gap, measured on release 1.2's final top, are in
+  ``runs/eco_wrap_stall.rst``, section The flow's timing against sign-off's: the router's extraction
+  reads the worst setup path 13.4 ps better and hold at FF 6.7 ps better, the flow's written port
+  references read it 12.1 ps worse, and derates and the slice model add nothing.
+* **L4** (flat timing hold at SS of +0.1 ps): the path is the L2 fill input ``l2_fill_data[156]``,
+  through its input buffer ``input96`` and ``rebuffer5141``, into
+  ``u_fill_router.gen_entry[1].stored_data[156]``, whose clock arrives at 477.9 ps behind the fill
+  entry's clock gate. The input's hold budget is referred to a register at the mean clock arrival; in
+  flat timing of release 1.2 that was ``u_slice_6/u_store.mreq_wdata[112]`` at 389.5 ps, and of the ECO
+  ``u_req_xbar.gen_bus[3].stored_addr[22]`` at 391.3 ps, since the ECO's 32 later-clocked flops raise the
+  mean. The path's own delays did not change, and its slack went from +0.1 to +2.0 ps by that 1.8 ps.
+  (``flow/scripts/flat_worst_path.sh`` on the release run's sign-off folders, func at SS.)
+* **L5** (9,116 gcell edges over the adjusted capacity in release 1.2's global route): row b8 of
+  ``runs/runs.rst`` gives where they lie. Seven in eight are vertical, over the north row's second
+  slice, where nets of the north edge's L2 pins cross the slice to the spine; the rest lie in
+  the spine. The ECO's own routing left 64 (row e6).

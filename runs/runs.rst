@@ -471,7 +471,14 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 9,154 (adjusted)
      - 0
      - 9,130
-     - slice p6 with the margins of b7: 12.86 mW of cells; layout of release 1.2
+     - slice p6 with the margins of b7: 12.86 mW of cells; layout of release 1.2. Its global route's
+       report lists 8,904 gcells over the adjusted capacity with the 9,154 tracks (9,116 edges in the
+       log). 7,920 of them (7,935 tracks) are vertical, over the north row's second slice
+       (``u_slice_2``, x 140 to 200 um, the row's full height), where the nets of the north edge's L2 pins run
+       to the spine (the fill data among them), and a gcell's adjusted capacity is one or two
+       vertical tracks, against a use of two or three;
+       984 (1,219 tracks, 897 horizontal) lie in the spine. None lie over the south row, in the
+       channels between slices or at the die's edge (``flow/scripts/congestion_regions.py``)
    * - l1d_eco
      - e1
      - detailed routing
@@ -482,7 +489,7 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 902
      - -
      - targets 3 um from the slices' pin edges: the router stopped beside the south-west slice's pins;
-       10 um closed with none (``runs/release_1.3.rst``)
+       10 um closed with none (``runs/eco_wrap_stall.rst``)
    * - l1d_eco
      - e2
      - sign-off
@@ -538,4 +545,5 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 0
      - 9,172
      - trunks held to M6 and M7 in every routing stage: rule check clean, skew 72.5 ps; layout of
-       release 1.3
+       release 1.3, rebuilt byte for byte by the release run of ``0c9f9c8`` (SIGNOFF PASS at all three
+       levels)
