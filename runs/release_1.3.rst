@@ -36,7 +36,8 @@ byte, so the figures of the working build's runs stand for the release's.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS l1d_eco: 31 passed; not applicable: antenna, rebuilt, faults
    RULE CHECK l1d_slice PASS / RULE CHECK l1d PASS / SHARE CHECK PASS
-   CLOCK TREE l1d_slice SS PASS / CLOCK TREE l1d SS PASS / CLOCK TREE l1d_slice FF PASS / CLOCK TREE l1d FF PASS
+   CLOCK TREE l1d_slice SS PASS / CLOCK TREE l1d SS PASS
+   CLOCK TREE l1d_slice FF PASS / CLOCK TREE l1d FF PASS
    SCAN SHIFT PASS l1d_slice / SCAN SHIFT PASS l1d (chain 33 length 2100, mismatches 0)
    RESET X PASS l1d_slice / RESET X PASS l1d / FLAT TIMING PASS
    MODEL CHECK slow PASS / MODEL CHECK typical PASS / MODEL CHECK fast PASS
@@ -57,8 +58,8 @@ ECO again; the release run is a single call in an empty build.
 
 The ECO's routed top, drawn by ``make -f tools/top.mk picture`` from the release run's final DEF and
 scaled to 560 pixels. The pink vertical wires over the second slice of the north row are nets that run
-from the north edge's L2 pins to the spine, the fill data among them (finding L5). The slice's routed picture is release 1.2's
-(``doc/images/l1d_slice_routed.png``), since the slice did not change.
+from the north edge's L2 pins to the spine, the fill data among them (finding L5). The slice's routed
+picture is release 1.2's (``doc/images/l1d_slice_routed.png``), since the slice did not change.
 
 Worst paths
 ===========
@@ -162,9 +163,9 @@ The own checks on the same layout, with release 1.2's slice, include flat timing
 setup +63.2 ps and hold +2.0 ps at SS in the functional mode (+0.1 ps in release 1.2, finding L4), hold
 +2.3 ps at FF, and +5.5 ps at FF in the shift mode. Flat timing read the top's hand-off parasitics,
 which are extracted as sign-off extracts them. ``make own-checks TOP_BUILD=build/l1d_eco`` ended with
-status 0 in the working build and again in the release run (every check and every planted fault, the clock gates' verdict with 87 gates among them), and
-``make eco-checks`` passed the start digests, the saturation bench on the RTL and both netlists, and
-both their fault runs.
+status 0 in the working build and again in the release run (every check and every planted fault, the
+clock gates' verdict with 87 gates among them), and ``make eco-checks`` passed the start digests, the
+saturation bench on the RTL and both netlists, and both their fault runs.
 
 .. list-table::
    :header-rows: 1

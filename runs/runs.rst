@@ -474,11 +474,11 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - slice p6 with the margins of b7: 12.86 mW of cells; layout of release 1.2. Its global route's
        report lists 8,904 gcells over the adjusted capacity with the 9,154 tracks (9,116 edges in the
        log). 7,920 of them (7,935 tracks) are vertical, over the north row's second slice
-       (``u_slice_2``, x 140 to 200 um, the row's full height), where the nets of the north edge's L2 pins run
-       to the spine (the fill data among them), and a gcell's adjusted capacity is one or two
-       vertical tracks, against a use of two or three;
-       984 (1,219 tracks, 897 horizontal) lie in the spine. None lie over the south row, in the
-       channels between slices or at the die's edge (``flow/scripts/congestion_regions.py``)
+       (``u_slice_2``, x 140 to 200 um, the row's full height), where the nets of the north edge's L2
+       pins run to the spine (the fill data among them), and a gcell's adjusted capacity is one or two
+       vertical tracks, against a use of two or three; 984 (1,219 tracks, 897 horizontal) lie in the
+       spine. None lie over the south row, in the channels between slices or at the die's edge
+       (``flow/scripts/congestion_regions.py``)
    * - l1d_eco
      - e1
      - detailed routing
