@@ -28,7 +28,8 @@ Cells and nets
      - 318, so the cones hold 352 cells and the ECO may add 528
      - ``cones.txt``
    * - cells added by the netlist stage
-     - 355: the 352 of the cones, a clock buffer behind each gate and a scan-enable buffer
+     - 355: the 352 of the cones and three buffers, one behind each clock gate and one for the new
+       cells' scan enable
      - ``build/l1d_eco/reports/netlist.txt``
    * - cells added by the repair
      - 74, two of them hold buffers
@@ -46,9 +47,10 @@ Cells and nets
      - 0
      - sign-off ``cells_moved``
    * - nets rerouted
-     - 1,048 by sign-off's comparison with the start; 563 nets routed again by the ECO's routing stage,
-       the rest rerouted around them by the detailed router
-     - sign-off ``nets_rerouted``, the routing stage's log
+     - 1,048 nets whose wires differ from the start's. The ECO's routing stage routed 563 again; the
+       others changed in the repair rounds' routing or as neighbours of new wires, which this record
+       does not tell apart
+     - sign-off ``nets_rerouted``, ``netlist.txt``
 
 Start
 =====
@@ -68,12 +70,13 @@ Netlist, placement and routing
 ==============================
 
 Synthesis of the patched RTL gave 31,505 cells (31,237 for release 1.2). The cones of the 34 added
-registers and clock gates and of the 39 changed registers hold 318 gates, so the ECO may add 528 cells.
+registers and clock gates and of the 39 changed registers hold 318 gates, 352 cells with the added ones,
+so the ECO may add 528 cells.
 79 gates of the old cones were left without a load and removed. All 355 new cells were placed within
 7.1 um of their targets with no start cell moved, and the router closed the 563 nets that were routed
 again with no violation.
 
-Five trials decided the method:
+Six trials decided the method:
 
 * With the targets held 3 um from the slices' pin edges, the AHB cones' cells filled the spine's first
   rows above the south-west slice, where the channel's nets come up to its pins. The router stopped with
