@@ -39,7 +39,14 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LEFS = $(FLOW_HOME)/platforms/asap7/lef
 STAGE = $(FLOW) run LOG_DIR=$(ECO_LOGS) ECO_REPORT_DIR=$(ECO_REPORTS)
 
-.PHONY: start start-fault synth cones netlist route repair fill final
+.PHONY: start start-fault synth cones netlist route repair fill final FORCE
+
+# content stamps (flow/scripts/content_stamp.py): each stage is redone when the content of its inputs
+# changes, not their dates, so that a second call redoes nothing that is current
+STAMPS = $(ECO_BUILD)/stamps
+STAMP = python3 $(PROJECT_ROOT)/flow/scripts/content_stamp.py
+SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+FORCE:
 
 # the start must be release 1.2's routed top, byte for byte
 start:
@@ -60,16 +67,23 @@ start-fault:
 # the patched RTL, synthesized with the top's own script
 synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_SOURCES) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+$(STAMPS)/synth: FORCE
+	$(STAMP) $@ $(ECO_SOURCES) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+
+$(ECO_NETLIST): $(STAMPS)/synth
 	mkdir -p $(ECO_BUILD)/synth
-	cd $(PROJECT_ROOT) && $(GATESYN) tools/synth.tcl l1d $@ $(TOP_SDC) $(ECO_BUILD)/synth/reports \
+	cd $(PROJECT_ROOT) && SYNTH_EFFORT= $(GATESYN) tools/synth.tcl l1d $@ $(TOP_SDC) $(ECO_BUILD)/synth/reports \
 	  -blackbox l1d_slice $(ECO_SOURCES) > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]' $(ECO_BUILD)/synth/synth.log
 
 # the fan-in cones of the added and changed registers
 cones: $(ECO_BUILD)/cones.tcl
 
-$(ECO_BUILD)/cones.tcl: $(ECO_NETLIST) $(START_SYNTH) $(PROJECT_ROOT)/eco/changed_registers.txt $(PROJECT_ROOT)/flow/scripts/eco_cones.py
+$(STAMPS)/cones: $(ECO_NETLIST) FORCE
+	$(STAMP) $@ $(ECO_NETLIST) $(START_SYNTH) $(PROJECT_ROOT)/eco/changed_registers.txt $(SCRIPTS)/eco_cones.py \
+	  $(SLICE_VIEWS)/l1d_slice.lef
+
+$(ECO_BUILD)/cones.tcl: $(STAMPS)/cones
 	mkdir -p $(ECO_REPORTS)
 	python3 $(PROJECT_ROOT)/flow/scripts/eco_cones.py --old $(START_SYNTH) --new $(ECO_NETLIST) \
 	  --changed $(PROJECT_ROOT)/eco/changed_registers.txt --out $@ \
@@ -78,28 +92,34 @@ $(ECO_BUILD)/cones.tcl: $(ECO_NETLIST) $(START_SYNTH) $(PROJECT_ROOT)/eco/change
 	head -1 $(ECO_REPORTS)/cones.txt
 
 # the cones placed beside their leaves with every start cell locked, and routed globally. the stage
-# follows the start's digests rather than its files' dates, since make rewrites the start's final files
-# on every call, and checks the start first.
+# follows the start's digests rather than its files' dates, and checks the start first.
 netlist: $(ECO_RESULTS)/eco_1_netlist.odb
 
-$(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_BUILD)/cones.tcl $(PROJECT_ROOT)/eco/start.sha256 $(PROJECT_ROOT)/flow/scripts/eco_netlist.tcl
+$(STAMPS)/netlist: $(ECO_BUILD)/cones.tcl FORCE
+	$(STAMP) $@ --config $(PROJECT_ROOT)/flow/l1d/config.mk --value 'dont_use $(FLOW_DONT_USE)' --value 'threads $(THREADS)' \
+	  $(ECO_BUILD)/cones.tcl $(PROJECT_ROOT)/eco/start.sha256 $(SCRIPTS)/eco_netlist.tcl $(PROJECT_ROOT)/tools/clock_trunk_layers.tcl \
+	  $(PROJECT_ROOT)/tools/hold_repair.tcl $(PROJECT_ROOT)/tools/table_delays.tcl $(SLICE_VIEWS)/l1d_slice.lef
+
+$(ECO_RESULTS)/eco_1_netlist.odb: $(STAMPS)/netlist
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/eco.mk start
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $@
 	cp $(START)/l1d.sdc $(ECO_RESULTS)/eco.sdc
 	$(STAGE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_1_netlist \
-	  ECO_START=$(START)/l1d.odb ECO_CONES=$< ECO_REPORT=$(ECO_REPORTS)/netlist.txt ECO_OUTPUT=$@ > /dev/null
+	  ECO_START=$(START)/l1d.odb ECO_CONES=$(ECO_BUILD)/cones.tcl ECO_REPORT=$(ECO_REPORTS)/netlist.txt ECO_OUTPUT=$@ > /dev/null
 	test -s $@ || (tail -20 $(ECO_LOGS)/eco_1_netlist.log; exit 1)
 	grep '^eco: ' $(ECO_REPORTS)/netlist.txt
 
 # detailed routing of the touched nets
 route: $(ECO_RESULTS)/eco_2_route.odb
 
-$(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_netlist.odb $(PROJECT_ROOT)/flow/scripts/eco_route.tcl \
-  $(PROJECT_ROOT)/flow/scripts/eco_detailed_route.tcl
+$(STAMPS)/route: $(ECO_RESULTS)/eco_1_netlist.odb FORCE
+	$(STAMP) $@ --value 'threads $(ROUTE_THREADS)' $< $(SCRIPTS)/eco_route.tcl
+
+$(ECO_RESULTS)/eco_2_route.odb: $(STAMPS)/route
 	rm -f $@
 	$(STAGE) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
-	  ECO_INPUT=$< ECO_DRC=$(ECO_REPORTS)/route_drc.rpt ECO_OUTPUT=$@ > /dev/null
+	  ECO_INPUT=$(ECO_RESULTS)/eco_1_netlist.odb ECO_DRC=$(ECO_REPORTS)/route_drc.rpt ECO_OUTPUT=$@ > /dev/null
 	test -s $@ || (tail -20 $(ECO_LOGS)/eco_2_route.log; exit 1)
 	grep 'eco route:' $(ECO_LOGS)/eco_2_route.log
 
@@ -161,8 +181,12 @@ ECO_HOLD_STEP_PS = 12
 ECO_SLEW_PS = 270
 repair: $(ECO_RESULTS)/eco_3_repair.odb
 
-$(ECO_RESULTS)/eco_3_repair.odb: $(ECO_RESULTS)/eco_2_route.odb $(PROJECT_ROOT)/flow/scripts/eco_repair.tcl \
-  $(PROJECT_ROOT)/flow/scripts/eco_timing.tcl $(PROJECT_ROOT)/flow/scripts/eco_extract.tcl
+$(STAMPS)/repair: $(ECO_RESULTS)/eco_2_route.odb FORCE
+	$(STAMP) $@ --value 'setup $(ECO_SETUP_PS) hold step $(ECO_HOLD_STEP_PS) slew $(ECO_SLEW_PS) threads $(ROUTE_THREADS)' \
+	  $< $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/handoff_spef.tcl \
+	  $(PROJECT_ROOT)/constraints/l1d_func.sdc $(PROJECT_ROOT)/constraints/l1d_shift.sdc $(addprefix $(ECO_LIBERTY)/,$(ECO_SEQ_LIBS))
+
+$(ECO_RESULTS)/eco_3_repair.odb: $(STAMPS)/repair
 	rm -rf $@ $(ECO_REPORTS)/repair.txt $(ECO_REPORTS)/timing_eco_*
 	stage=eco_2_route; \
 	for round in 1 2 3; do \
@@ -188,24 +212,30 @@ $(ECO_RESULTS)/eco_3_repair.odb: $(ECO_RESULTS)/eco_2_route.odb $(PROJECT_ROOT)/
 # fill, then the flow's own final report, parasitics and GDS merge
 fill: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_3_repair.odb $(PROJECT_ROOT)/flow/scripts/eco_fill.tcl
+$(STAMPS)/fill: $(ECO_RESULTS)/eco_3_repair.odb FORCE
+	$(STAMP) $@ $< $(SCRIPTS)/eco_fill.tcl
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/fill
 	rm -f $@
 	$(STAGE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=eco_4_fill \
-	  ECO_INPUT=$< ECO_OUTPUT=$@ > /dev/null
+	  ECO_INPUT=$(ECO_RESULTS)/eco_3_repair.odb ECO_OUTPUT=$@ > /dev/null
 	test -s $@ || (tail -20 $(ECO_LOGS)/eco_4_fill.log; exit 1)
 	cp $(ECO_RESULTS)/eco.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 ECO_FINAL = $(ECO_BUILD)/final
 final: $(ECO_REPORTS)/timing_final.txt
 
-$(ECO_REPORTS)/timing_final.txt: $(ECO_RESULTS)/6_1_fill.odb
+$(STAMPS)/final: $(ECO_RESULTS)/6_1_fill.odb FORCE
+	$(STAMP) $@ $< $(PROJECT_ROOT)/build/l1d_slice/final/l1d_slice.gds
+
+$(ECO_REPORTS)/timing_final.txt: $(STAMPS)/final
 	rm -rf $@ $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/timing_6_final
 	cp $(ECO_RESULTS)/eco.sdc $(ECO_RESULTS)/6_final.sdc
 	$(FLOW) do-6_report do-gds ADDITIONAL_GDS=$(PROJECT_ROOT)/build/l1d_slice/final/l1d_slice.gds > $(ECO_LOGS)/eco_5_final.log 2>&1 || \
 	  (tail -20 $(ECO_LOGS)/eco_5_final.log; exit 1)
 	mkdir -p $(ECO_FINAL)
 	for kind in odb def gds v spef sdc; do \
-	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/l1d.$$kind || exit 1; \
+	  cmp -s $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/l1d.$$kind || cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/l1d.$$kind || exit 1; \
 	done
 	$(MAKE) -s --no-print-directory -f $(PROJECT_ROOT)/tools/eco.mk timing ECO_BUILD=$(ECO_BUILD) ECO_STAGE=6_final \
 	  > $@.new; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@

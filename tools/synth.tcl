@@ -38,7 +38,12 @@ set_reset_inputs rst_n
 read_rtl -top $top -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages [file dirname $netlist]/stages
+# SYNTH_EFFORT, where a level's configuration sets it, asks for a longer search (the 1.1 GHz grade)
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages [file dirname $netlist]/stages
 
 report_results
 report_results > $reports/synth_results.txt

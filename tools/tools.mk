@@ -3,15 +3,19 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 THREADS = 4
 
+# LEVEL names the configuration (flow/LEVEL/config.mk, build/LEVEL), DESIGN the module that it builds:
+# the 1.1 GHz grade's l1d_slice_1100 builds l1d_slice
 LEVEL_CONFIG = $(PROJECT_ROOT)/flow/$(LEVEL)/config.mk
 LEVEL_BUILD = $(PROJECT_ROOT)/build/$(LEVEL)
-LEVEL_RESULTS = $(LEVEL_BUILD)/flow/results/asap7/$(LEVEL)/base
-LEVEL_NETLIST = $(LEVEL_BUILD)/synth/$(LEVEL).v
 
-# sources and constraints as the level's flow configuration names them
+# sources, constraints and module as the level's flow configuration names them
 level_variable = $(shell env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -s --no-print-directory -f $(LEVEL_CONFIG) --eval 'level-print: ; @echo $$($(1))' level-print)
 LEVEL_SOURCES := $(call level_variable,VERILOG_FILES)
 LEVEL_SDC := $(call level_variable,SDC_FILE)
+DESIGN := $(call level_variable,DESIGN_NAME)
+SYNTH_EFFORT := $(call level_variable,SYNTH_EFFORT)
+LEVEL_RESULTS = $(LEVEL_BUILD)/flow/results/asap7/$(DESIGN)/base
+LEVEL_NETLIST = $(LEVEL_BUILD)/synth/$(DESIGN).v
 
 GATESYN = gatesyn
 LAYPNR = $(shell command -v laypnr)
@@ -45,21 +49,37 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(LEVEL_NETLIST)
 
-$(LEVEL_NETLIST): $(LEVEL_SOURCES) $(LEVEL_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+# content stamps (flow/scripts/content_stamp.py): a stage is redone when the content of its inputs
+# changes, not their dates, and a stage whose output comes out the same leaves the stages after it
+# as they are, so that a second call redoes nothing that is current
+STAMPS = $(LEVEL_BUILD)/stamps
+STAMP = python3 $(PROJECT_ROOT)/flow/scripts/content_stamp.py
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	$(STAMP) $@ --value 'effort $(SYNTH_EFFORT)' $(LEVEL_SOURCES) $(LEVEL_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+
+$(LEVEL_NETLIST): $(STAMPS)/synth
 	mkdir -p $(LEVEL_BUILD)/synth
-	$(GATESYN) $(PROJECT_ROOT)/tools/synth.tcl $(LEVEL) $@ $(LEVEL_SDC) $(LEVEL_BUILD)/synth/reports $(LEVEL_SOURCES) \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' $(GATESYN) $(PROJECT_ROOT)/tools/synth.tcl $(DESIGN) $@ $(LEVEL_SDC) $(LEVEL_BUILD)/synth/reports $(LEVEL_SOURCES) \
 	  > $(LEVEL_BUILD)/synth/synth.log 2>&1 || (tail -20 $(LEVEL_BUILD)/synth/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]' $(LEVEL_BUILD)/synth/synth.log || true
 
-# a new netlist or new constraints start the flow again from its first stage
-$(LEVEL_RESULTS)/1_2_yosys.v: $(LEVEL_NETLIST)
+# the flow's inputs: the netlist, the level's configuration with the scripts and constraints that it
+# names, the scripts and settings that this file gives the flow, and the thread count
+FLOW_INPUTS = $(LEVEL_NETLIST) $(PROJECT_ROOT)/tools/clock_trunk_layers.tcl $(PROJECT_ROOT)/tools/hold_repair.tcl \
+  $(PROJECT_ROOT)/tools/table_delays.tcl $(PROJECT_ROOT)/flow/barred_cells.txt
+$(STAMPS)/flow: $(LEVEL_NETLIST) FORCE
+	$(STAMP) $@ --config $(LEVEL_CONFIG) --value 'cts $(CTS_ARGS)' --value 'dont_use $(FLOW_DONT_USE)' \
+	  --value 'threads $(THREADS)' $(FLOW_INPUTS)
+
+# new flow inputs start the flow again from its first stage
+$(LEVEL_RESULTS)/1_2_yosys.v $(LEVEL_RESULTS)/1_2_yosys.sdc &: $(STAMPS)/flow
 	mkdir -p $(LEVEL_RESULTS)
 	rm -f $(LEVEL_RESULTS)/[1-6]_*.odb $(LEVEL_RESULTS)/[1-6]_*.sdc
-	cp $< $@
-
-$(LEVEL_RESULTS)/1_2_yosys.sdc: $(LEVEL_SDC) $(LEVEL_RESULTS)/1_2_yosys.v
-	rm -f $(LEVEL_RESULTS)/[1-6]_*.odb $(LEVEL_RESULTS)/[2-6]_*.sdc $(LEVEL_RESULTS)/1_synth.sdc
-	cp $< $@
+	cp $(LEVEL_NETLIST) $(LEVEL_RESULTS)/1_2_yosys.v
+	cp $(LEVEL_SDC) $(LEVEL_RESULTS)/1_2_yosys.sdc
 
 # each stage reads the saved database of the stage before
 floorplan: $(LEVEL_RESULTS)/1_2_yosys.v $(LEVEL_RESULTS)/1_2_yosys.sdc
@@ -92,7 +112,7 @@ redo-%:
 STAGE ?= 3_place
 views:
 	mkdir -p $(LEVEL_BUILD)/abstract
-	DATABASE=$(LEVEL_RESULTS)/$(STAGE).odb OUTPUT=$(LEVEL_BUILD)/abstract/$(LEVEL) \
+	DATABASE=$(LEVEL_RESULTS)/$(STAGE).odb OUTPUT=$(LEVEL_BUILD)/abstract/$(DESIGN) \
 	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/scripts/placed_views.tcl \
 	  > $(LEVEL_BUILD)/abstract/views.log 2>&1 || (tail -20 $(LEVEL_BUILD)/abstract/views.log; exit 1)
 
@@ -102,27 +122,46 @@ LEVEL_FINAL = $(LEVEL_BUILD)/final
 final: finish
 	mkdir -p $(LEVEL_FINAL)
 	for kind in odb def gds v spef sdc; do \
-	  cp $(LEVEL_RESULTS)/$(FINAL_STAGE).$$kind $(LEVEL_FINAL)/$(LEVEL).$$kind || exit 1; \
+	  cmp -s $(LEVEL_RESULTS)/$(FINAL_STAGE).$$kind $(LEVEL_FINAL)/$(DESIGN).$$kind || \
+	    cp $(LEVEL_RESULTS)/$(FINAL_STAGE).$$kind $(LEVEL_FINAL)/$(DESIGN).$$kind || exit 1; \
 	done
 
-# abstract LEF and one Liberty timing model a corner, each corner in a session of its own. the abstract
-# alone is written from the routed database by the abstract target, to another file with LEVEL_LEF and
-# LEVEL_LEF_LOGS.
+# abstract LEF and one Liberty timing model a corner, each corner in a session of its own. they are
+# written afresh when the routed database, its parasitics or the views' scripts and constraints change,
+# into a folder of their own, and a view goes into abstract/ only where it differs from the one there,
+# so that the level above is laid out again only when a view changed. the abstract alone is written
+# from the routed database by the abstract target, to another file with LEVEL_LEF and LEVEL_LEF_LOGS.
 VIEW_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_views.sdc
 VIEW_CORNERS = slow:SS typical:TT fast:FF
-LEVEL_LEF ?= $(LEVEL_BUILD)/abstract/$(LEVEL).lef
+LEVEL_LEF ?= $(LEVEL_BUILD)/abstract/$(DESIGN).lef
 LEVEL_LEF_LOGS ?=
+VIEW_NEW = $(LEVEL_BUILD)/abstract/new
+VIEW_FILES = $(DESIGN).lef $(foreach pair,$(VIEW_CORNERS),$(DESIGN)_$(firstword $(subst :, ,$(pair))).lib)
 handoff: final
-	mkdir -p $(LEVEL_BUILD)/abstract
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk LEVEL=$(LEVEL) abstract spef
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk LEVEL=$(LEVEL) spef $(LEVEL_BUILD)/abstract/views.done
+
+$(STAMPS)/views: $(LEVEL_FINAL)/$(DESIGN).odb $(LEVEL_SPEFS) FORCE
+	$(STAMP) $@ --value 'corners $(VIEW_CORNERS)' $(LEVEL_FINAL)/$(DESIGN).odb $(LEVEL_SPEFS) $(VIEW_SDC) \
+	  $(PROJECT_ROOT)/flow/scripts/slice_timing_view.tcl $(PROJECT_ROOT)/flow/scripts/slice_abstract.tcl \
+	  $(PROJECT_ROOT)/tools/table_delays.tcl
+
+$(LEVEL_BUILD)/abstract/views.done: $(STAMPS)/views
+	rm -rf $(VIEW_NEW) && mkdir -p $(VIEW_NEW)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk LEVEL=$(LEVEL) abstract LEVEL_LEF=$(VIEW_NEW)/$(DESIGN).lef
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%:*}; \
 	  $(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_timing_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEW_STAGE=$(FINAL_STAGE) \
-	    VIEW_SPEF=$(LEVEL_SPEF_DIR)/$(LEVEL)_$${pair#*:}.spef VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/table_delays.tcl \
-	    VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib > /dev/null || exit 1; \
-	  test -s $(LEVEL_BUILD)/abstract/$(LEVEL)_$$corner.lib || exit 1; \
+	    VIEW_SPEF=$(LEVEL_SPEF_DIR)/$(DESIGN)_$${pair#*:}.spef VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/table_delays.tcl \
+	    VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$(VIEW_NEW)/$(DESIGN)_$$corner.lib > /dev/null || exit 1; \
 	done
+	for file in $(VIEW_FILES); do \
+	  test -s $(VIEW_NEW)/$$file || { echo "$(LEVEL) views: $$file was not written"; exit 1; }; \
+	  if cmp -s $(VIEW_NEW)/$$file $(LEVEL_BUILD)/abstract/$$file; then echo "$(LEVEL) views: $$file unchanged"; \
+	  else cp $(VIEW_NEW)/$$file $(LEVEL_BUILD)/abstract/$$file && echo "$(LEVEL) views: $$file written"; fi; \
+	done
+	rm -rf $(VIEW_NEW)
+	touch $@
 
 abstract:
 	mkdir -p $(dir $(LEVEL_LEF))
@@ -132,23 +171,40 @@ abstract:
 # hand-off parasitics of the routed level, one file a kit corner, extracted from the final DEF by
 # OpenRCX with the platform's rules, as sign-off extracts them
 LEVEL_SPEF_DIR = $(LEVEL_BUILD)/spef
-LEVEL_SPEFS = $(foreach corner,SS TT FF,$(LEVEL_SPEF_DIR)/$(LEVEL)_$(corner).spef)
+LEVEL_SPEFS = $(foreach corner,SS TT FF,$(LEVEL_SPEF_DIR)/$(DESIGN)_$(corner).spef)
 LEVEL_MACRO_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 .PHONY: spef
 spef: $(LEVEL_SPEFS)
 
-$(LEVEL_SPEFS) &: $(LEVEL_FINAL)/$(LEVEL).def $(PROJECT_ROOT)/flow/scripts/handoff_spef.tcl
+$(LEVEL_SPEFS) &: $(LEVEL_FINAL)/$(DESIGN).def $(PROJECT_ROOT)/flow/scripts/handoff_spef.tcl
 	mkdir -p $(LEVEL_SPEF_DIR)
-	LEVEL=$(LEVEL) DEF=$< MACRO_LEFS='$(LEVEL_MACRO_LEFS)' OUTPUTS='$(LEVEL_SPEFS)' FLOW_HOME=$(FLOW_HOME) \
+	LEVEL=$(DESIGN) DEF=$< MACRO_LEFS='$(LEVEL_MACRO_LEFS)' OUTPUTS='$(LEVEL_SPEFS)' FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(PROJECT_ROOT)/flow/scripts/handoff_spef.tcl \
 	  > $(LEVEL_SPEF_DIR)/spef.log 2>&1 || (tail -20 $(LEVEL_SPEF_DIR)/spef.log; exit 1)
-	grep '^$(LEVEL) hand-off parasitics: ' $(LEVEL_SPEF_DIR)/spef.log
+	grep '^$(DESIGN) hand-off parasitics: ' $(LEVEL_SPEF_DIR)/spef.log
 
 # worst paths at the slow corner with placement parasitics
 timing:
 	mkdir -p $(LEVEL_BUILD)/reports
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=$(STAGE)_timing \
 	  TIMING_STAGE=$(STAGE) TIMING_REPORT=$(LEVEL_BUILD)/reports/$(STAGE)_timing.txt
+
+# worst setup slack by class of path at a stage (flow/scripts/path_classes.tcl)
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(LEVEL_BUILD)/reports
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/path_classes.tcl RUN_LOG_NAME_STEM=$(STAGE)_classes \
+	  CLASS_STAGE=$(STAGE) CLASS_REPORT=$(LEVEL_BUILD)/reports/$(STAGE)_classes.txt > /dev/null
+	cat $(LEVEL_BUILD)/reports/$(STAGE)_classes.txt
+
+# the slice's part of each link at a stage, against the outside budgets of its constraints
+# (flow/scripts/slice_port_times.tcl), for example PORT_BUDGETS='request=450 ...'
+.PHONY: slice-ports
+slice-ports:
+	mkdir -p $(LEVEL_BUILD)/reports
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_port_times.tcl RUN_LOG_NAME_STEM=$(STAGE)_ports \
+	  PORT_STAGE=$(STAGE) PORT_BUDGETS='$(PORT_BUDGETS)' PORT_REPORT=$(LEVEL_BUILD)/reports/$(STAGE)_ports.txt > /dev/null
+	cat $(LEVEL_BUILD)/reports/$(STAGE)_ports.txt
 
 # slack by corner, clock arrival and slew at the sinks, worst paths of a stage after the tree; the
 # typical corner is loaded too, since the clock-pin slew limit is set there
@@ -162,12 +218,12 @@ stage-timing:
 # openroad draws the layout, since laypnr draws none
 picture:
 	mkdir -p $(LEVEL_BUILD)/reports
-	QT_QPA_PLATFORM=offscreen DEF=$(LEVEL_BUILD)/abstract/$(LEVEL).def IMAGE=$(LEVEL_BUILD)/reports/$(LEVEL).png \
+	QT_QPA_PLATFORM=offscreen DEF=$(LEVEL_BUILD)/abstract/$(DESIGN).def IMAGE=$(LEVEL_BUILD)/reports/$(DESIGN).png \
 	  $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/flow/scripts/layout_picture.tcl > $(LEVEL_BUILD)/reports/picture.log 2>&1
 
 routed-picture:
 	mkdir -p $(LEVEL_BUILD)/reports
-	QT_QPA_PLATFORM=offscreen DEF=$(LEVEL_FINAL)/$(LEVEL).def IMAGE=$(LEVEL_BUILD)/reports/$(LEVEL)_routed.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(LEVEL_FINAL)/$(DESIGN).def IMAGE=$(LEVEL_BUILD)/reports/$(DESIGN)_routed.png \
 	  $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/flow/scripts/layout_picture.tcl > $(LEVEL_BUILD)/reports/routed_picture.log 2>&1
 
 # cells by origin and stage, hold buffers by the check that needs them with its budget at the fast
@@ -175,8 +231,8 @@ routed-picture:
 .PHONY: cell-breakdown
 CELLS_POWER ?= $(PROJECT_ROOT)/build/signoff/$(LEVEL).full/power/instances.tsv
 cell-breakdown:
-	OPENROAD_EXE=$(LAYPNR) python3 $(PROJECT_ROOT)/flow/scripts/cell_breakdown.py --level $(LEVEL) \
-	  --flow $(LEVEL_BUILD)/flow --def-file $(LEVEL_FINAL)/$(LEVEL).def --spef $(LEVEL_FINAL)/$(LEVEL).spef \
+	OPENROAD_EXE=$(LAYPNR) python3 $(PROJECT_ROOT)/flow/scripts/cell_breakdown.py --level $(DESIGN) \
+	  --flow $(LEVEL_BUILD)/flow --def-file $(LEVEL_FINAL)/$(DESIGN).def --spef $(LEVEL_FINAL)/$(DESIGN).spef \
 	  --out $(LEVEL_BUILD)/reports/cells
 	$(if $(CELLS_POWER),python3 $(PROJECT_ROOT)/flow/scripts/cell_power.py \
-	  --level $(LEVEL) $(LEVEL_BUILD)/reports/cells/cells.tsv $(CELLS_POWER) --out $(LEVEL_BUILD)/reports/cells/power.txt)
+	  --level $(DESIGN) $(LEVEL_BUILD)/reports/cells/cells.tsv $(CELLS_POWER) --out $(LEVEL_BUILD)/reports/cells/power.txt)

@@ -4,16 +4,28 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 THREADS = 4
 
-TOP_CONFIG = $(PROJECT_ROOT)/flow/l1d/config.mk
-TOP_BUILD = $(PROJECT_ROOT)/build/l1d
+# TOP_LEVEL names the configuration (flow/TOP_LEVEL/config.mk, build/TOP_LEVEL): l1d, the 1.0 GHz
+# product, or l1d_1100, the 1.1 GHz grade. the module is l1d in both.
+TOP_LEVEL ?= l1d
+TOP_CONFIG = $(PROJECT_ROOT)/flow/$(TOP_LEVEL)/config.mk
+TOP_BUILD = $(PROJECT_ROOT)/build/$(TOP_LEVEL)
 TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/l1d/base
 TOP_NETLIST = $(TOP_BUILD)/synth/l1d.v
-TOP_SOURCES = $(PROJECT_ROOT)/rtl/l1d_pkg.sv $(filter-out %/l1d_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
-TOP_SDC = $(PROJECT_ROOT)/constraints/l1d_func.sdc
 
-# the slice views: its placed abstract and slow Liberty, or SLICE_VIEWS=DIR and SLICE_LIB=FILE for others
-SLICE_VIEWS ?= $(PROJECT_ROOT)/build/l1d_slice/abstract
+# sources, constraints and slice views as the level's flow configuration names them
+top_variable = $(shell env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -s --no-print-directory -f $(TOP_CONFIG) --eval 'top-print: ; @echo $$($(1))' top-print)
+TOP_SOURCES := $(call top_variable,VERILOG_FILES)
+TOP_SDC := $(call top_variable,SDC_FILE)
+SYNTH_EFFORT := $(call top_variable,SYNTH_EFFORT)
+
+# the slice views: the routed abstract and slow Liberty that the configuration names, or SLICE_VIEWS=DIR
+# and SLICE_LIB=FILE for others
+ifndef SLICE_VIEWS
+SLICE_VIEWS := $(call top_variable,L1D_SLICE_VIEWS)
+endif
 SLICE_LIB ?= $(SLICE_VIEWS)/l1d_slice_slow.lib
+# the slice's configuration, whose build holds those views
+SLICE_LEVEL ?= $(notdir $(abspath $(SLICE_VIEWS)/..))
 
 GATESYN = gatesyn
 LAYPNR = $(shell command -v laypnr)
@@ -46,20 +58,38 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+# content stamps (flow/scripts/content_stamp.py): a stage is redone when the content of its inputs
+# changes, not their dates, and a stage whose output comes out the same leaves the stages after it
+# as they are, so that a second call redoes nothing that is current
+STAMPS = $(TOP_BUILD)/stamps
+STAMP = python3 $(PROJECT_ROOT)/flow/scripts/content_stamp.py
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	$(STAMP) $@ --value 'effort $(SYNTH_EFFORT)' $(TOP_SOURCES) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+
+$(TOP_NETLIST): $(STAMPS)/synth
 	mkdir -p $(TOP_BUILD)/synth
-	cd $(PROJECT_ROOT) && $(GATESYN) tools/synth.tcl l1d $@ $(TOP_SDC) $(TOP_BUILD)/synth/reports \
+	cd $(PROJECT_ROOT) && SYNTH_EFFORT='$(SYNTH_EFFORT)' $(GATESYN) tools/synth.tcl l1d $@ $(TOP_SDC) $(TOP_BUILD)/synth/reports \
 	  -blackbox l1d_slice $(TOP_SOURCES) > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]' $(TOP_BUILD)/synth/synth.log
 
-# a new netlist starts the flow again from its first stage
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+# the flow's inputs: the netlist, the configuration with the scripts and constraints that it names, the
+# slice's views and GDS, the scripts and settings that this file gives the flow, and the thread count
+FLOW_INPUTS = $(TOP_NETLIST) $(SLICE_VIEWS)/l1d_slice.lef $(SLICE_LIB) $(SLICE_VIEWS)/l1d_slice_fast.lib \
+  $(call top_variable,ADDITIONAL_GDS) $(PROJECT_ROOT)/tools/clock_trunk_layers.tcl $(PROJECT_ROOT)/tools/hold_repair.tcl \
+  $(PROJECT_ROOT)/tools/table_delays.tcl $(PROJECT_ROOT)/flow/barred_cells.txt
+$(STAMPS)/flow: $(TOP_NETLIST) FORCE
+	$(STAMP) $@ --config $(TOP_CONFIG) --value 'cts $(CTS_ARGS)' --value 'dont_use $(FLOW_DONT_USE)' \
+	  --value 'threads $(THREADS)' $(FLOW_INPUTS)
+
+# new flow inputs start the flow again from its first stage
+$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc &: $(STAMPS)/flow
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/[1-6]_*.odb $(TOP_RESULTS)/[1-6]_*.sdc
-	cp $< $@
-
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.v
-	cp $< $@
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
 floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(FLOW) floorplan
@@ -93,33 +123,54 @@ TOP_FINAL = $(TOP_BUILD)/final
 final: finish
 	mkdir -p $(TOP_FINAL)
 	for kind in odb def gds v spef sdc; do \
-	  cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/l1d.$$kind || exit 1; \
+	  cmp -s $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/l1d.$$kind || cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/l1d.$$kind || exit 1; \
 	done
 
 # abstract LEF, and one Liberty timing model a corner with the clock figures of that corner, each corner in
-# a session of its own
+# a session of its own. they are written afresh when the routed database, its parasitics or the views'
+# scripts and constraints change, into a folder of their own, and go into TOP_VIEWS only where they differ.
 TOP_VIEWS ?= $(TOP_BUILD)/abstract
-TOP_VIEW_SDC = $(PROJECT_ROOT)/constraints/l1d_views.sdc
+TOP_VIEW_SDC = $(PROJECT_ROOT)/constraints/$(TOP_LEVEL)_views.sdc
 TOP_VIEW_CORNERS = slow:SS typical:TT fast:FF
+TOP_VIEW_NEW = $(TOP_VIEWS)/new
 TOP_VIEW_FLOW = $(FLOW) run LOG_DIR=$(TOP_VIEWS)/logs VIEW_STAGE=6_final VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/table_delays.tcl
+TOP_VIEW_FILES = l1d.lef $(foreach pair,$(TOP_VIEW_CORNERS),l1d_$(firstword $(subst :, ,$(pair))).lib clock_$(firstword $(subst :, ,$(pair))).txt)
 handoff: final
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/top.mk views
 
 abstract:
-	mkdir -p $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS) $(dir $(TOP_LEF))
 	$(TOP_VIEW_FLOW) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=handoff_lef \
-	  VIEW_LEF=$(TOP_VIEWS)/l1d.lef > /dev/null
+	  VIEW_LEF=$(TOP_LEF) > /dev/null
 	grep '^l1d abstract: ' $(TOP_VIEWS)/logs/handoff_lef.log
+TOP_LEF ?= $(TOP_VIEWS)/l1d.lef
 
-views: abstract spef
+views: spef
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/top.mk $(TOP_VIEWS)/views.done
+
+$(TOP_VIEWS)/views.stamp: $(TOP_FINAL)/l1d.odb $(TOP_SPEFS) FORCE
+	$(STAMP) $@ --value 'corners $(TOP_VIEW_CORNERS)' $(TOP_FINAL)/l1d.odb $(TOP_SPEFS) $(TOP_VIEW_SDC) \
+	  $(SLICE_VIEWS)/l1d_slice.lef $(SLICE_VIEWS)/l1d_slice_slow.lib $(SLICE_VIEWS)/l1d_slice_typical.lib \
+	  $(SLICE_VIEWS)/l1d_slice_fast.lib $(PROJECT_ROOT)/flow/scripts/top_abstract.tcl \
+	  $(PROJECT_ROOT)/flow/scripts/top_timing_view.tcl $(PROJECT_ROOT)/tools/table_delays.tcl
+
+$(TOP_VIEWS)/views.done: $(TOP_VIEWS)/views.stamp
+	rm -rf $(TOP_VIEW_NEW) && mkdir -p $(TOP_VIEW_NEW)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/top.mk abstract TOP_LEF=$(TOP_VIEW_NEW)/l1d.lef
 	for pair in $(TOP_VIEW_CORNERS); do \
 	  corner=$${pair%:*}; \
-	  rm -f $(TOP_VIEWS)/l1d_$$corner.lib $(TOP_VIEWS)/clock_$$corner.txt; \
 	  $(TOP_VIEW_FLOW) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_timing_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    CORNERS=$$corner TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_SPEF_DIR)/l1d_$${pair#*:}.spef \
-	    VIEW_LIB=$(TOP_VIEWS)/l1d_$$corner.lib VIEW_FIGURES=$(TOP_VIEWS)/clock_$$corner.txt > /dev/null || exit 1; \
-	  test -s $(TOP_VIEWS)/l1d_$$corner.lib && grep -q '^port_registers ahb' $(TOP_VIEWS)/clock_$$corner.txt || exit 1; \
+	    VIEW_LIB=$(TOP_VIEW_NEW)/l1d_$$corner.lib VIEW_FIGURES=$(TOP_VIEW_NEW)/clock_$$corner.txt > /dev/null || exit 1; \
+	  grep -q '^port_registers ahb' $(TOP_VIEW_NEW)/clock_$$corner.txt || exit 1; \
 	done
+	for file in $(TOP_VIEW_FILES); do \
+	  test -s $(TOP_VIEW_NEW)/$$file || { echo "l1d views: $$file was not written"; exit 1; }; \
+	  if cmp -s $(TOP_VIEW_NEW)/$$file $(TOP_VIEWS)/$$file; then echo "l1d views: $$file unchanged"; \
+	  else cp $(TOP_VIEW_NEW)/$$file $(TOP_VIEWS)/$$file && echo "l1d views: $$file written"; fi; \
+	done
+	rm -rf $(TOP_VIEW_NEW)
+	touch $@
 
 # hand-off parasitics of the routed top, one file a kit corner, extracted from the final DEF by OpenRCX
 # with the platform's rules, as sign-off extracts them
@@ -139,7 +190,7 @@ $(TOP_SPEFS) &: $(TOP_FINAL)/l1d.def $(PROJECT_ROOT)/flow/scripts/handoff_spef.t
 
 # nets across the slice rows with their worst slew, on the sign-off's slow extraction of the layout, and
 # the top's cells by origin and stage with its hold buffers by the check that needs them
-CROSSING_SPEF ?= $(PROJECT_ROOT)/build/signoff/l1d.full/parasitics/SS.spef
+CROSSING_SPEF ?= $(PROJECT_ROOT)/build/signoff/$(TOP_LEVEL).full/parasitics/SS.spef
 crossings:
 	mkdir -p $(TOP_BUILD)/reports
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/crossing_nets.tcl RUN_LOG_NAME_STEM=crossings \
@@ -149,11 +200,11 @@ crossings:
 
 # the slice's breakdown runs first, since the whole block's power counts its classes eight times.
 # CELLS_POWER= and SLICE_CELLS_POWER= leave the power out.
-CELLS_POWER ?= $(PROJECT_ROOT)/build/signoff/l1d.full/power/instances.tsv
-SLICE_CELLS_POWER ?= $(PROJECT_ROOT)/build/signoff/l1d_slice.full/power/instances.tsv
-SLICE_CELLS = $(PROJECT_ROOT)/build/l1d_slice/reports/cells/cells.tsv
+CELLS_POWER ?= $(PROJECT_ROOT)/build/signoff/$(TOP_LEVEL).full/power/instances.tsv
+SLICE_CELLS_POWER ?= $(PROJECT_ROOT)/build/signoff/$(SLICE_LEVEL).full/power/instances.tsv
+SLICE_CELLS = $(PROJECT_ROOT)/build/$(SLICE_LEVEL)/reports/cells/cells.tsv
 cell-breakdown:
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk LEVEL=l1d_slice cell-breakdown CELLS_POWER=$(SLICE_CELLS_POWER)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk LEVEL=$(SLICE_LEVEL) cell-breakdown CELLS_POWER=$(SLICE_CELLS_POWER)
 	OPENROAD_EXE=$(LAYPNR) python3 $(PROJECT_ROOT)/flow/scripts/cell_breakdown.py --level l1d --flow $(TOP_BUILD)/flow \
 	  --def-file $(TOP_FINAL)/l1d.def --spef $(TOP_FINAL)/l1d.spef --slice-views $(SLICE_VIEWS) --out $(TOP_BUILD)/reports/cells
 	$(if $(CELLS_POWER),python3 $(PROJECT_ROOT)/flow/scripts/cell_power.py --out $(TOP_BUILD)/reports/cells/power.txt \
@@ -169,6 +220,23 @@ timing:
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_stage_timing.tcl RUN_LOG_NAME_STEM=$(STAGE)_stage_timing \
 	  TIMING_STAGE=$(STAGE) TIMING_STAGE_SDC=$(STAGE).sdc TIMING_REPORT=$(TOP_BUILD)/reports/$(STAGE)_timing.txt \
 	  CORNERS='slow typical fast' TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' > /dev/null
+
+# worst setup slack by class of path at a stage (flow/scripts/path_classes.tcl)
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(TOP_BUILD)/reports
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/path_classes.tcl RUN_LOG_NAME_STEM=$(STAGE)_classes \
+	  CLASS_STAGE=$(STAGE) CLASS_REPORT=$(TOP_BUILD)/reports/$(STAGE)_classes.txt > /dev/null
+	cat $(TOP_BUILD)/reports/$(STAGE)_classes.txt
+
+# the top's part of each slice link at a stage, from which the slice's budgets are derived
+# (flow/scripts/slice_link_times.tcl)
+.PHONY: slice-links
+slice-links:
+	mkdir -p $(TOP_BUILD)/reports
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_link_times.tcl RUN_LOG_NAME_STEM=$(STAGE)_links \
+	  LINK_STAGE=$(STAGE) LINK_REPORT=$(TOP_BUILD)/reports/$(STAGE)_links.txt > /dev/null
+	cat $(TOP_BUILD)/reports/$(STAGE)_links.txt
 
 # openroad draws the routed layout, since laypnr draws none
 picture:
