@@ -2,14 +2,42 @@ SHELL := /bin/bash
 SIGNOFF := signoff
 LEVELS := l1d_slice l1d
 
-# the top that the own checks judge, with its sign-off run; the slice is always build/l1d_slice's
-TOP_BUILD ?= build/l1d
-TOP_SIGNOFF ?= build/signoff/l1d.full
-export TOP_BUILD TOP_SIGNOFF
-
 # the released top: release 1.3's ECO on release 1.2's routed top
 RELEASE_TOP = build/l1d_eco
 RELEASE_SIGNOFF = build/signoff/l1d_eco.full
+
+# the product that the own checks and the hand-off take: PRODUCT=1000, the 1.0 GHz product (release 1.2's
+# slice under release 1.3's ECO top), or PRODUCT=1100, the 1.1 GHz speed grade. TOP_BUILD and TOP_SIGNOFF
+# name another top to judge beside the product's slice.
+PRODUCT ?= 1000
+ifeq ($(PRODUCT),1100)
+SLICE_LEVEL = l1d_slice_1100
+TOP_LEVEL = l1d_1100
+TOP_BUILD ?= build/l1d_1100
+TOP_SIGNOFF ?= build/signoff/l1d_1100.full
+SLICE_FUNC_SDC = constraints/l1d_slice_1100_func.sdc
+TOP_FUNC_SDC = constraints/l1d_1100_func.sdc
+PRODUCT_TOP = build/l1d_1100
+PRODUCT_SIGNOFF = build/signoff/l1d_1100.full
+PRODUCT_WORK = _1100
+else ifeq ($(PRODUCT),1000)
+SLICE_LEVEL = l1d_slice
+TOP_LEVEL = l1d
+TOP_BUILD ?= build/l1d
+TOP_SIGNOFF ?= build/signoff/l1d.full
+SLICE_FUNC_SDC = constraints/l1d_slice_func.sdc
+TOP_FUNC_SDC = constraints/l1d_func.sdc
+PRODUCT_TOP = $(RELEASE_TOP)
+PRODUCT_SIGNOFF = $(RELEASE_SIGNOFF)
+PRODUCT_WORK =
+else
+$(error PRODUCT is 1000 or 1100, not $(PRODUCT))
+endif
+SLICE_BUILD = build/$(SLICE_LEVEL)
+SLICE_SIGNOFF = build/signoff/$(SLICE_LEVEL).full
+SLICE_SHIFT_SDC = constraints/l1d_slice_shift.sdc
+TOP_SHIFT_SDC = constraints/l1d_shift.sdc
+export PRODUCT TOP_BUILD TOP_SIGNOFF SLICE_BUILD SLICE_SIGNOFF SLICE_FUNC_SDC SLICE_SHIFT_SDC TOP_FUNC_SDC TOP_SHIFT_SDC
 
 PYTHON_EXE ?= python3
 
@@ -45,6 +73,13 @@ slice-%:
 
 top-%:
 	$(MAKE) -f tools/top.mk $*
+
+# the 1.1 GHz grade's levels, on release 1.3's patched sources
+slice_1100-%: eco-source
+	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_1100 $*
+
+top_1100-%: eco-source
+	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_1100 $*
 
 slice: slice-place
 top: top-place
@@ -102,24 +137,55 @@ congestion-map:
 
 ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorplan check-floorplan-fault
 
-# every level from a clean checkout to GDS and hand-off views, then the sign-off command on each level
-# and the project's own checks; the slice is run whole before the top, whose levels check reads it
+# every level of both products from a clean checkout to GDS and hand-off views, then the sign-off
+# command on each level and the project's own checks; a slice is run whole before its top, whose levels
+# check reads it. every stage follows the content of its inputs, so a second call lays out nothing.
 signoff-layout:
 	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice handoff
 	$(MAKE) -f tools/top.mk final
 	$(MAKE) eco
+	$(MAKE) grade
+
+# the 1.1 GHz speed grade: release 1.3's function at 909 ps in release 1.2's floorplan
+.PHONY: grade
+grade: eco-source
+	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_1100 handoff
+	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_1100 handoff
+
+# the rebuilt 1.0 GHz product against the committed digests of release 1.2's slice and release 1.3's
+# ECO top, and the same check refusing a copy whose DEF differs by one comment line
+.PHONY: release-digests release-digests-fault
+release-digests:
+	checks/release_digest.sh checks/release_1.3.sha256
+
+release-digests-fault:
+	rm -rf build/checks/digest_fault && mkdir -p build/checks/digest_fault
+	while read -r digest name; do \
+	  case $$digest in ''|'#'*) continue ;; esac; \
+	  mkdir -p build/checks/digest_fault/$$(dirname $$name) && cp $$name build/checks/digest_fault/$$name || exit 1; \
+	done < checks/release_1.3.sha256
+	echo "# planted" >> build/checks/digest_fault/$(RELEASE_TOP)/final/l1d.def
+	if checks/release_digest.sh checks/release_1.3.sha256 build/checks/digest_fault; then \
+	  echo "RELEASE DIGEST FAULT FAIL: the check took a changed DEF"; exit 1; \
+	else \
+	  echo "RELEASE DIGEST FAULT PASS: the check refused a DEF with one planted line"; \
+	fi
+	rm -rf build/checks/digest_fault
 
 # release 1.3: the ECO on release 1.2's routed top, which must equal its committed digests
 eco: eco-source
 	$(MAKE) -f tools/top.mk final
 	$(MAKE) -f tools/eco.mk final
 
+# the own checks of a product, on its released top unless CHECK_TOP_BUILD and CHECK_TOP_SIGNOFF name another
+CHECK_TOP_BUILD ?= $(PRODUCT_TOP)
+CHECK_TOP_SIGNOFF ?= $(PRODUCT_SIGNOFF)
 own-checks:
 	status=0; \
 	for target in check-rules-l1d_slice check-rules-l1d check-shares check-clock check-faults \
 	  scan-shift-l1d_slice scan-shift-l1d reset-x-l1d_slice reset-x-l1d flat-timing scan-faults \
 	  handoff-checks check-abstract-fault check-model-fault check-sdc-fault check-edge-spacing check-edge-spacing-fault; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	  $(MAKE) --no-print-directory $$target TOP_BUILD=$(CHECK_TOP_BUILD) TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) || status=1; \
 	done; \
 	exit $$status
 
@@ -144,28 +210,34 @@ slice-input-arrivals:
 	  END { for (key in low) print key, low[key], at[key] }' | sort > $(ARRIVALS)/earliest.txt
 	cat $(ARRIVALS)/earliest.txt
 
-# hand-off views of the slice and of the released top from their routed databases; the top's views are
-# written beside its layout, and handoff-checks, one of the own checks, judges them
-.PHONY: handoff
-HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_VIEWS ?= $(RELEASE_TOP)/abstract
-RULE_CHECKS ?= build/checks
+# hand-off views of both products, each in a folder of its own: build/handoff holds the 1.0 GHz
+# product's slice and released top, build/handoff_1100 the 1.1 GHz grade's. the top's views are written
+# beside its layout, and handoff-checks, one of the own checks, judges them.
+.PHONY: handoff handoff-product
+HANDOFF_DIR ?= build/handoff$(PRODUCT_WORK)
+HANDOFF_TOP_VIEWS ?= $(PRODUCT_TOP)/abstract
+RULE_CHECKS ?= build/checks$(PRODUCT_WORK)
 handoff: signoff-layout
+	$(MAKE) --no-print-directory handoff-product PRODUCT=1000
+	$(MAKE) --no-print-directory handoff-product PRODUCT=1100
+
+handoff-product:
 	mkdir -p $(HANDOFF_DIR)/l1d_slice $(HANDOFF_DIR)/l1d
-	$(MAKE) -f tools/top.mk views TOP_BUILD=$(abspath $(RELEASE_TOP)) TOP_VIEWS=$(abspath $(HANDOFF_TOP_VIEWS))
+	$(MAKE) -f tools/top.mk views TOP_LEVEL=$(TOP_LEVEL) TOP_BUILD=$(abspath $(PRODUCT_TOP)) TOP_VIEWS=$(abspath $(HANDOFF_TOP_VIEWS)) \
+	  SLICE_VIEWS=$(abspath $(SLICE_BUILD))/abstract
 	for level in l1d_slice l1d; do \
-	  folder=build/$$level; [ $$level = l1d ] && folder=$(RELEASE_TOP); \
+	  folder=$(SLICE_BUILD); [ $$level = l1d ] && folder=$(PRODUCT_TOP); \
 	  REPORT=$(RULE_CHECKS)/rule_check_$$level.txt PENDING=$(RULE_CHECKS)/pending.txt \
-	    $(MAKE) --no-print-directory check-rules-$$level TOP_BUILD=$(RELEASE_TOP) || exit 1; \
+	    $(MAKE) --no-print-directory check-rules-$$level TOP_BUILD=$(PRODUCT_TOP) || exit 1; \
 	  cp $(RULE_CHECKS)/rule_check_$$level.txt $(HANDOFF_DIR)/$$level/rule_check.txt || exit 1; \
 	  for kind in gds v; do cp $$folder/final/$$level.$$kind $(HANDOFF_DIR)/$$level/ || exit 1; done; \
 	  for corner in SS TT FF; do cp $$folder/spef/$${level}_$$corner.spef $(HANDOFF_DIR)/$$level/ || exit 1; done; \
 	done
-	cp $(addprefix build/l1d_slice/abstract/l1d_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF_DIR)/l1d_slice/
+	cp $(addprefix $(SLICE_BUILD)/abstract/l1d_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF_DIR)/l1d_slice/
 	$(MAKE) --no-print-directory handoff-sdc
 	cp $(HANDOFF_TOP_VIEWS)/l1d.lef $(HANDOFF_TOP_VIEWS)/l1d_slow.lib $(HANDOFF_TOP_VIEWS)/l1d_typical.lib \
 	  $(HANDOFF_TOP_VIEWS)/l1d_fast.lib $(HANDOFF_DIR)/l1d/
-	{ echo "clock figures of the routed l1d in ps, from the timing model sessions (constraints/l1d_views.sdc)"; \
+	{ echo "clock figures of the routed l1d in ps, from the timing model sessions (constraints/$(TOP_LEVEL)_views.sdc)"; \
 	  for corner in slow typical fast; do echo; cat $(HANDOFF_TOP_VIEWS)/clock_$$corner.txt || exit 1; done; \
 	} > $(HANDOFF_DIR)/l1d/clock_figures.txt
 	python3 signoff/bump_sources.py --bumps > $(HANDOFF_DIR)/l1d/bumps.csv
@@ -203,8 +275,12 @@ handoff-sdc:
 	    libs="$$libs $(HANDOFF_DIR)/l1d_slice/l1d_slice_slow.lib"; \
 	  fi; \
 	  for mode in func shift; do \
+	    case $$level:$$mode in \
+	      l1d_slice:func) sdc=$(SLICE_FUNC_SDC) ;; l1d_slice:shift) sdc=$(SLICE_SHIFT_SDC) ;; \
+	      l1d:func) sdc=$(TOP_FUNC_SDC) ;; l1d:shift) sdc=$(TOP_SHIFT_SDC) ;; \
+	    esac; \
 	    LEVEL=$$level NETLIST=$(HANDOFF_DIR)/$$level/$$level.v SPEF=$(HANDOFF_DIR)/$$level/$${level}_SS.spef \
-	      SDC=constraints/$${level}_$$mode.sdc MACRO_LEFS="$$lefs" MACRO_LIBS="$$libs" FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	      SDC=$$sdc MACRO_LEFS="$$lefs" MACRO_LIBS="$$libs" FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
 	      OUTPUT=$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc openroad -no_init -exit -threads 4 flow/scripts/handoff_sdc.tcl \
 	      > $(HANDOFF_DIR)/checks/sdc_$${level}_$$mode.log 2>&1 || { tail -5 $(HANDOFF_DIR)/checks/sdc_$${level}_$$mode.log; exit 1; }; \
 	    grep "resolved constraints" $(HANDOFF_DIR)/checks/sdc_$${level}_$$mode.log || exit 1; \
@@ -213,16 +289,22 @@ handoff-sdc:
 
 # SIGNOFF_FLAGS=--release applies the release bars to every whole run
 SIGNOFF_FLAGS ?=
-# the slice, release 1.2's top (the ECO's start) and the ECO, then every own check on the slice and the
-# released top, and the ECO's own checks. every verdict and check runs whatever the others give, and the
-# status is non-zero if any failed.
+# five configurations: the 1.0 GHz product's slice, release 1.2's top (the ECO's start) and the ECO,
+# then the 1.1 GHz grade's slice and top, each slice whole ahead of its top. then every own check on both
+# products, the release digests of the 1.0 GHz product and the ECO's own checks. every verdict and check
+# runs whatever the others give, and the status is non-zero if any failed.
 signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/l1d_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_slice.full || status=1; \
 	$(SIGNOFF) run signoff/l1d.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d.full || status=1; \
 	$(SIGNOFF) run signoff/l1d_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_eco.full || status=1; \
-	$(MAKE) own-checks TOP_BUILD=$(RELEASE_TOP) TOP_SIGNOFF=$(RELEASE_SIGNOFF) || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(SIGNOFF) run signoff/l1d_slice_1100.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_slice_1100.full || status=1; \
+	$(SIGNOFF) run signoff/l1d_1100.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_1100.full || status=1; \
+	$(MAKE) own-checks PRODUCT=1000 || status=1; \
+	$(MAKE) own-checks PRODUCT=1100 || status=1; \
+	for target in release-digests release-digests-fault eco-checks; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status
 
 # the ECO's own checks: its start against release 1.2's digests, with a planted difference refused, and

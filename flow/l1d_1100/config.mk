@@ -1,0 +1,23 @@
+# the 1.1 GHz speed grade of the top: release 1.3's function, closed at 909 ps in the 1.0 GHz die,
+# floorplan, pin edges and layers, which the 1.0 GHz configuration gives. only what differs is set here.
+include $(dir $(lastword $(MAKEFILE_LIST)))../l1d/config.mk
+
+# sources: the released RTL with release 1.3's patches, which make eco-source writes under build/eco
+GRADE_RTL = $(L1D_ROOT)/build/eco/source/rtl
+export VERILOG_FILES = $(GRADE_RTL)/l1d_pkg.sv $(filter-out %/l1d_pkg.sv,$(sort $(wildcard $(GRADE_RTL)/*.sv)))
+export SDC_FILE = $(L1D_ROOT)/constraints/l1d_1100_func.sdc
+export L1D_FUNC_SDC = $(SDC_FILE)
+
+# the grade's slice
+export L1D_SLICE_VIEWS = $(L1D_ROOT)/build/l1d_slice_1100/abstract
+export ADDITIONAL_GDS = $(L1D_ROOT)/build/l1d_slice_1100/final/l1d_slice.gds
+
+# repair may take SLVT cells on the critical cones; synthesis maps to LVT and RVT as in the 1.0 GHz
+# product, and LVT, named first, gives the flops, the clock tree and the hold buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export SETUP_SLACK_MARGIN = 20
+export ECO_SETUP_PS = 20
+
+# synthesis for the 909 ps target: at the default effort the synthesis estimate missed the clock by 7 ps
+# on the l2_req_valid output, and the placed trial missed it by 36 ps (runs/speed_grade_1100.rst)
+export SYNTH_EFFORT = high
