@@ -71,7 +71,7 @@ def main():
     parser.add_argument("--config", action="append", default=[])
     parser.add_argument("--value", action="append", default=[])
     parser.add_argument("files", nargs="*")
-    arguments = parser.parse_args()
+    arguments = parser.parse_intermixed_args()
 
     files = set()
     for path in arguments.files:
