@@ -17,6 +17,13 @@ ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_NETLIST = $(ECO_BUILD)/synth/l1d.v
 ECO_SOURCES = $(ECO_SOURCE)/rtl/l1d_pkg.sv $(filter-out %/l1d_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 TOP_SDC = $(PROJECT_ROOT)/constraints/l1d_func.sdc
+
+# the timing target serves another routed top of the same floorplan, as the 1.1 GHz grade's, with its own
+# configuration and constraints: ECO_BUILD=build/l1d_1100 ECO_CONFIG=flow/l1d_1100/config.mk
+# ECO_FUNC_SDC=constraints/l1d_1100_func.sdc SLICE_VIEWS=build/l1d_slice_1100/abstract
+ECO_CONFIG ?= $(PROJECT_ROOT)/flow/l1d/config.mk
+ECO_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/l1d_func.sdc
+ECO_SHIFT_SDC ?= $(PROJECT_ROOT)/constraints/l1d_shift.sdc
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/l1d_slice/abstract
 
 GATESYN = gatesyn
@@ -25,7 +32,7 @@ OPENROAD = $(shell command -v openroad)
 FLOW_DONT_USE := $(shell sed -n 's/^bar //p' $(PROJECT_ROOT)/flow/barred_cells.txt)
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/l1d/config.mk \
+  DESIGN_CONFIG=$(ECO_CONFIG) \
   WORK_HOME=$(ECO_BUILD)/flow \
   OPENROAD_EXE=$(LAYPNR) \
   CLOCK_TRUNK_TCL=$(PROJECT_ROOT)/tools/clock_trunk_layers.tcl \
@@ -156,10 +163,11 @@ timing: liberty
 	rm -f $(ECO_REPORTS)/timing_$(ECO_STAGE)/*.txt
 	for mode in func shift; do for corner in SS FF; do \
 	  libs='$$(SLOW_LIB_FILES)'; [ $$corner = FF ] && libs='$$(FAST_LIB_FILES)'; \
+	  sdc=$(ECO_FUNC_SDC); [ $$mode = shift ] && sdc=$(ECO_SHIFT_SDC); \
 	  $(STAGE) NUM_CORES=2 OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_timing.tcl \
 	    RUN_LOG_NAME_STEM=eco_timing_$(ECO_STAGE)_$${mode}_$$corner MACRO_LEFS='$(ECO_MACRO_LEFS)' ECO_LIBERTY=$(ECO_LIBERTY) \
 	    ECO_LIBS="$$libs" ECO_DEF=$(ECO_RESULTS)/$(ECO_STAGE)_eco.def ECO_SPEF=$(ECO_RESULTS)/$(ECO_STAGE)_eco.spef \
-	    ECO_SDC=$(PROJECT_ROOT)/constraints/l1d_$$mode.sdc ECO_MODE=$$mode ECO_SETUP_PS=$(ECO_SETUP_PS) ECO_SLEW_PS=$(ECO_SLEW_PS) \
+	    ECO_SDC=$$sdc ECO_MODE=$$mode ECO_SETUP_PS=$(ECO_SETUP_PS) ECO_SLEW_PS=$(ECO_SLEW_PS) \
 	    ECO_REPORT=$(ECO_REPORTS)/timing_$(ECO_STAGE)/$${mode}_$$corner.txt > /dev/null & \
 	done; done; wait
 	for mode in func shift; do for corner in SS FF; do \
