@@ -189,7 +189,7 @@ ECO_HOLD_STEP_PS = 12
 ECO_SLEW_PS = 270
 repair: $(ECO_RESULTS)/eco_3_repair.odb
 
-$(STAMPS)/repair: $(ECO_RESULTS)/eco_2_route.odb FORCE
+$(STAMPS)/repair: $(ECO_RESULTS)/eco_2_route.odb $(addprefix $(ECO_LIBERTY)/,$(ECO_SEQ_LIBS)) FORCE
 	$(STAMP) $@ --value 'setup $(ECO_SETUP_PS) hold step $(ECO_HOLD_STEP_PS) slew $(ECO_SLEW_PS) threads $(ROUTE_THREADS)' \
 	  $< $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/handoff_spef.tcl \
 	  $(PROJECT_ROOT)/constraints/l1d_func.sdc $(PROJECT_ROOT)/constraints/l1d_shift.sdc $(addprefix $(ECO_LIBERTY)/,$(ECO_SEQ_LIBS))
