@@ -39,6 +39,8 @@ FLOW_DONT_USE := $(shell sed -n 's/^bar //p' $(PROJECT_ROOT)/flow/barred_cells.t
 CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_sink_slew 60 -apply_ndr none
 
+# the flow's check that the layout viewer is installed is a phony prerequisite of the GDS merge, which
+# would then run again on every call and write a GDS with a new date: it is taken as done
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
   CTS_ARGS='$(CTS_ARGS)' \
@@ -52,7 +54,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   L1D_SLICE_LIB=$(SLICE_LIB) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o check-klayout
 
 .PHONY: synth floorplan globalplace place placerepair cts globalroute route finish final handoff abstract views crossings cell-breakdown timing picture
 
