@@ -208,6 +208,19 @@ slice-ports:
 	  PORT_STAGE=$(STAGE) PORT_BUDGETS='$(PORT_BUDGETS)' PORT_REPORT=$(LEVEL_BUILD)/reports/$(STAGE)_ports.txt > /dev/null
 	cat $(LEVEL_BUILD)/reports/$(STAGE)_ports.txt
 
+# cells, SLVT share and hold buffers of each saved stage (flow/scripts/stage_cells.tcl)
+CELLS_STAGES ?= 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_route 6_final
+.PHONY: stage-cells
+stage-cells:
+	mkdir -p $(LEVEL_BUILD)/reports
+	printf "%-14s %8s %8s %8s %8s\n" stage cells slvt share hold > $(LEVEL_BUILD)/reports/stage_cells.txt
+	for stage in $(CELLS_STAGES); do \
+	  CELLS_RESULTS=$(LEVEL_RESULTS) CELLS_STAGE=$$stage CELLS_REPORT=$(LEVEL_BUILD)/reports/stage_cells.txt \
+	    $(LAYPNR) -threads 1 -exit $(PROJECT_ROOT)/flow/scripts/stage_cells.tcl > $(LEVEL_BUILD)/reports/stage_cells.log 2>&1 || \
+	    { tail -5 $(LEVEL_BUILD)/reports/stage_cells.log; exit 1; }; \
+	done
+	cat $(LEVEL_BUILD)/reports/stage_cells.txt
+
 # slack by corner, clock arrival and slew at the sinks, worst paths of a stage after the tree; the
 # typical corner is loaded too, since the clock-pin slew limit is set there
 TIMING_SDC ?= $(STAGE).sdc

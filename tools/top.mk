@@ -240,6 +240,19 @@ slice-links:
 	  LINK_STAGE=$(STAGE) LINK_REPORT=$(TOP_BUILD)/reports/$(STAGE)_links.txt > /dev/null
 	cat $(TOP_BUILD)/reports/$(STAGE)_links.txt
 
+# cells, SLVT share and hold buffers of each saved stage (flow/scripts/stage_cells.tcl)
+CELLS_STAGES ?= 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_route 6_final
+.PHONY: stage-cells
+stage-cells:
+	mkdir -p $(TOP_BUILD)/reports
+	printf "%-14s %8s %8s %8s %8s\n" stage cells slvt share hold > $(TOP_BUILD)/reports/stage_cells.txt
+	for stage in $(CELLS_STAGES); do \
+	  CELLS_RESULTS=$(TOP_RESULTS) CELLS_STAGE=$$stage CELLS_REPORT=$(TOP_BUILD)/reports/stage_cells.txt \
+	    $(LAYPNR) -threads 1 -exit $(PROJECT_ROOT)/flow/scripts/stage_cells.tcl > $(TOP_BUILD)/reports/stage_cells.log 2>&1 || \
+	    { tail -5 $(TOP_BUILD)/reports/stage_cells.log; exit 1; }; \
+	done
+	cat $(TOP_BUILD)/reports/stage_cells.txt
+
 # openroad draws the routed layout, since laypnr draws none
 picture:
 	mkdir -p $(TOP_BUILD)/reports
