@@ -1,5 +1,31 @@
-CHECK_SLICE_DEF ?= build/l1d_slice/final/l1d_slice.def
-CHECK_SLICE_SPEF ?= build/l1d_slice/final/l1d_slice.spef
+# the product judged, by default the 1.0 GHz product: the slice's build and sign-off run (SLICE_BUILD,
+# SLICE_SIGNOFF), the top's (TOP_BUILD, TOP_SIGNOFF), the original constraints of each level and mode
+# (SLICE_FUNC_SDC, SLICE_SHIFT_SDC, TOP_FUNC_SDC, TOP_SHIFT_SDC) and of the top's timing views
+# (TOP_VIEWS_SDC), and the RTL (RTL_DIR). the reports, pending rows and fault copies go to CHECK_WORK,
+# the simulations to SCAN_WORK and the flat timing to FLAT_BUILD, which take the product's suffix
+# (the Makefile's PRODUCT_WORK), so that the 1.1 GHz grade writes nothing into the 1.0 GHz folders.
+SLICE_BUILD ?= build/l1d_slice
+SLICE_SIGNOFF ?= build/signoff/l1d_slice.full
+TOP_BUILD ?= build/l1d
+TOP_SIGNOFF ?= build/signoff/l1d.full
+SLICE_FUNC_SDC ?= constraints/l1d_slice_func.sdc
+SLICE_SHIFT_SDC ?= constraints/l1d_slice_shift.sdc
+TOP_FUNC_SDC ?= constraints/l1d_func.sdc
+TOP_SHIFT_SDC ?= constraints/l1d_shift.sdc
+TOP_VIEWS_SDC ?= $(TOP_FUNC_SDC:%_func.sdc=%_views.sdc)
+# the grade is built from release 1.3's patched copy of the RTL (make eco-source)
+ifeq ($(PRODUCT),1100)
+RTL_DIR ?= build/eco/source/rtl
+endif
+RTL_DIR ?= rtl
+CHECK_WORK ?= build/checks$(PRODUCT_WORK)
+SCAN_WORK ?= build/scan$(PRODUCT_WORK)
+FLAT_BUILD ?= build/flat_timing$(PRODUCT_WORK)
+export SLICE_BUILD SLICE_SIGNOFF TOP_BUILD TOP_SIGNOFF SLICE_FUNC_SDC SLICE_SHIFT_SDC TOP_FUNC_SDC TOP_SHIFT_SDC \
+  TOP_VIEWS_SDC RTL_DIR CHECK_WORK SCAN_WORK FLAT_BUILD
+
+CHECK_SLICE_DEF ?= $(SLICE_BUILD)/final/l1d_slice.def
+CHECK_SLICE_SPEF ?= $(SLICE_BUILD)/final/l1d_slice.spef
 CHECK_TOP_DEF ?= $(TOP_BUILD)/final/l1d.def
 CHECK_TOP_SPEF ?= $(TOP_BUILD)/final/l1d.spef
 CHECK_TOP_SPEFS ?= $(TOP_BUILD)/spef
@@ -40,10 +66,9 @@ check-faults:
 # back beside its routed layout: every signal pin shape clear of the obstruction by the layer's spacing,
 # wide-metal and end-of-line rules, each pin on the edge and no drawn shape left open outside its pin.
 CHECK_TOP_VIEWS ?= $(TOP_BUILD)/abstract
-CHECK_SLICE_LEF ?= build/l1d_slice/abstract/l1d_slice.lef
-CHECK_SLICE_VIEWS ?= build/l1d_slice/abstract
+CHECK_SLICE_LEF ?= $(SLICE_BUILD)/abstract/l1d_slice.lef
+CHECK_SLICE_VIEWS ?= $(SLICE_BUILD)/abstract
 CHECK_TOP_NETLIST ?= $(TOP_BUILD)/final/l1d.v
-CHECK_WORK ?= build/checks
 
 .PHONY: check-abstract-l1d check-abstract-fault check-model-l1d check-model-fault
 
@@ -103,14 +128,14 @@ check-model-l1d:
 	  corner=$${pair%:*}; \
 	  python3 checks/model_check.py --corner $$corner --model $(CHECK_TOP_VIEWS)/l1d_$$corner.lib \
 	    --netlist $(CHECK_TOP_NETLIST) --spef $(CHECK_TOP_SPEFS)/l1d_$${pair#*:}.spef --slice-lib $(CHECK_SLICE_VIEWS)/l1d_slice_$$corner.lib \
-	    --work $(CHECK_WORK)/model --report $(CHECK_WORK)/model_check_$$corner.txt || status=1; \
+	    --constraints $(TOP_VIEWS_SDC) --work $(CHECK_WORK)/model --report $(CHECK_WORK)/model_check_$$corner.txt || status=1; \
 	done; \
 	exit $$status
 
 check-model-fault:
 	python3 checks/model_check.py --fault --corner fast --model $(CHECK_TOP_VIEWS)/l1d_fast.lib \
 	  --netlist $(CHECK_TOP_NETLIST) --spef $(CHECK_TOP_SPEFS)/l1d_FF.spef --slice-lib $(CHECK_SLICE_VIEWS)/l1d_slice_fast.lib \
-	  --work $(CHECK_WORK)/model_fault --report $(CHECK_WORK)/model_fault/model_check_fast.txt
+	  --constraints $(TOP_VIEWS_SDC) --work $(CHECK_WORK)/model_fault --report $(CHECK_WORK)/model_fault/model_check_fast.txt
 
 # the hand-off's resolved constraints of each level and mode against the originals: both read in fresh
 # sessions on the handed-off netlist and parasitics must give the same worst setup and hold slack at SS
@@ -122,17 +147,23 @@ check-sdc:
 	status=0; \
 	for level in l1d_slice l1d; do \
 	  for mode in func shift; do \
-	    checks/sdc_check.sh $$level constraints/$${level}_$$mode.sdc $(CHECK_SDC_DIR)/$$level/$${level}_$$mode.sdc \
+	    case $$level:$$mode in \
+	      l1d_slice:func) original=$(SLICE_FUNC_SDC) ;; l1d_slice:shift) original=$(SLICE_SHIFT_SDC) ;; \
+	      l1d:func) original=$(TOP_FUNC_SDC) ;; l1d:shift) original=$(TOP_SHIFT_SDC) ;; \
+	    esac; \
+	    checks/sdc_check.sh $$level $$original $(CHECK_SDC_DIR)/$$level/$${level}_$$mode.sdc \
 	      $(CHECK_SDC_DIR)/$$level/$$level.v $(CHECK_SDC_DIR)/$$level/$${level}_SS.spef $(CHECK_WORK)/sdc $(CHECK_SLICE_VIEWS) || status=1; \
 	  done; \
 	done; \
 	exit $$status
 
-# the slice's functional constraints with 10 ps more setup uncertainty, and with the helper sourced again
+# the slice's functional constraints with 10 ps more setup uncertainty, and with the helper sourced again.
+# each must be refused for what was planted, since a missing hand-off input fails the check as well.
 check-sdc-fault:
 	mkdir -p $(CHECK_WORK)/sdc_fault/uncertainty $(CHECK_WORK)/sdc_fault/helper
 	status=0; \
 	resolved=$(CHECK_SDC_DIR)/l1d_slice/l1d_slice_func.sdc; \
+	if [ ! -s $$resolved ]; then echo "SDC FAULT FAIL: no resolved constraints at $$resolved to plant the faults in"; exit 1; fi; \
 	sed 's/^set_clock_uncertainty -setup 30.0000 /set_clock_uncertainty -setup 40.0000 /' $$resolved \
 	  > $(CHECK_WORK)/sdc_fault/uncertainty/l1d_slice_func.sdc; \
 	{ echo "source /opt/signoff/sdc.tcl"; cat $$resolved; } > $(CHECK_WORK)/sdc_fault/helper/l1d_slice_func.sdc; \
@@ -140,12 +171,13 @@ check-sdc-fault:
 	  if cmp -s $$resolved $(CHECK_WORK)/sdc_fault/$$fault/l1d_slice_func.sdc; then \
 	    echo "SDC FAULT FAIL: nothing planted for $$fault"; status=1; continue; \
 	  fi; \
-	  checks/sdc_check.sh l1d_slice constraints/l1d_slice_func.sdc $(CHECK_WORK)/sdc_fault/$$fault/l1d_slice_func.sdc \
+	  checks/sdc_check.sh l1d_slice $(SLICE_FUNC_SDC) $(CHECK_WORK)/sdc_fault/$$fault/l1d_slice_func.sdc \
 	    $(CHECK_SDC_DIR)/l1d_slice/l1d_slice.v $(CHECK_SDC_DIR)/l1d_slice/l1d_slice_SS.spef $(CHECK_WORK)/sdc_fault/$$fault \
 	    > $(CHECK_WORK)/sdc_fault/$$fault/check.txt; \
 	  code=$$?; \
 	  cat $(CHECK_WORK)/sdc_fault/$$fault/check.txt; \
-	  if [ $$code -eq 1 ] && grep -q '^SDC CHECK FAIL' $(CHECK_WORK)/sdc_fault/$$fault/check.txt; then \
+	  reason='worst setup slack at SS'; [ $$fault = helper ] && reason='still refers to the sign-off helper'; \
+	  if [ $$code -eq 1 ] && grep -q "^SDC CHECK FAIL .*$$reason" $(CHECK_WORK)/sdc_fault/$$fault/check.txt; then \
 	    echo "SDC FAULT PASS: the check refused the $$fault fault"; \
 	  else \
 	    echo "SDC FAULT FAIL: the check missed the $$fault fault (exit $$code)"; status=1; \

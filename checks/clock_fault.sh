@@ -1,11 +1,11 @@
 #!/bin/bash
 set -uo pipefail
 def=$1
-work=build/checks/clock_fault
+work=${CHECK_WORK:-build/checks}/clock_fault
 mkdir -p $work
 export FIGURES=$work
 export PENDING=$work/pending.txt
-export SPEF=${SPEF:-build/l1d_slice/final/l1d_slice.spef}
+export SPEF=${SPEF:-${SLICE_BUILD:-build/l1d_slice}/final/l1d_slice.spef}
 
 DEF=$def checks/clock_tree.sh l1d_slice SS > $work/clean.log 2>&1
 if ! grep -q "^PASS l1d_slice_skew_SS:" $work/clean.log || ! grep -q "^PASS l1d_slice_insertion_SS:" $work/clean.log ||

@@ -1,9 +1,13 @@
 #!/bin/bash
 set -uo pipefail
 build=${FLAT_BUILD:-build/flat_timing}
-pending=${PENDING:-build/checks/pending_scan.txt}
+pending=${PENDING:-${CHECK_WORK:-build/checks}/pending_scan.txt}
+slice_build=${SLICE_BUILD:-build/l1d_slice}
+slice_signoff=${SLICE_SIGNOFF:-build/signoff/l1d_slice.full}
 top_build=${TOP_BUILD:-build/l1d}
 top_signoff=${TOP_SIGNOFF:-build/signoff/l1d.full}
+func_sdc=${TOP_FUNC_SDC:-constraints/l1d_func.sdc}
+shift_sdc=${TOP_SHIFT_SDC:-constraints/l1d_shift.sdc}
 libraries=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 threads=${FLAT_THREADS:-2}
 key=flat-timing
@@ -46,8 +50,8 @@ fi
 
 # routed netlists and parasitics of both levels, as sign-off writes them or as the flow leaves them;
 # the top's from its own build and sign-off run only
-slice_netlist=$(first_file build/signoff/l1d_slice.full/layout/final.v build/l1d_slice/final/l1d_slice.v \
-  build/l1d_slice/flow/results/asap7/l1d_slice/base/6_final.v)
+slice_netlist=$(first_file $slice_signoff/layout/final.v $slice_build/final/l1d_slice.v \
+  $slice_build/flow/results/asap7/l1d_slice/base/6_final.v)
 if [ -n "${TOP_NETLIST:-}" ]; then
   top_netlist=$(first_file "$TOP_NETLIST")
 else
@@ -73,8 +77,8 @@ if [ -z "$top_netlist" ]; then
 fi
 
 for corner in ${FLAT_CORNERS:-SS FF}; do
-  slice_spef=$(first_file build/signoff/l1d_slice.full/parasitics/$corner.spef build/l1d_slice/final/l1d_slice.spef \
-    build/l1d_slice/flow/results/asap7/l1d_slice/base/6_final.spef)
+  slice_spef=$(first_file $slice_signoff/parasitics/$corner.spef $slice_build/final/l1d_slice.spef \
+    $slice_build/flow/results/asap7/l1d_slice/base/6_final.spef)
   top_spef=""
   if [ $placed_top = 0 ]; then
     top_spef=$(first_file $top_signoff/parasitics/$corner.spef $top_build/final/l1d.spef \
@@ -109,7 +113,8 @@ for corner in ${FLAT_CORNERS:-SS FF}; do
   # both modes of one corner side by side
   launched=""
   for mode in func shift; do
-    sdc=${CONSTRAINTS:-constraints}/l1d_$mode.sdc
+    sdc=$func_sdc
+    [ $mode = shift ] && sdc=$shift_sdc
     if [ ! -f $sdc ]; then
       pending_row "$mode missing constraints $sdc"
       continue

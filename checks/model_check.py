@@ -78,12 +78,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--slice-lib", required=True)
+    parser.add_argument("--constraints", required=True, help="the constraints of the timing views, for their clocks")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--fault", action="store_true", help="alter one arc of the model by 20 ps; the check must refuse it")
     args = parser.parse_args()
 
-    for path in (args.model, args.netlist, args.spef, args.slice_lib):
+    for path in (args.model, args.netlist, args.spef, args.slice_lib, args.constraints):
         if not os.path.isfile(path):
             raise SystemExit(f"MODEL CHECK FAIL: {path} is missing")
     work = Path(args.work)
@@ -94,7 +95,8 @@ def main():
         args.model = str(altered)
     wrapper(args.netlist, work / "l1d_model.v")
     env = dict(os.environ, FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"), NETLIST=args.netlist,
-               SPEF=args.spef, SLICE_LIB=args.slice_lib, MODEL_LIB=args.model, WRAPPER=str(work / "l1d_model.v"))
+               SPEF=args.spef, SLICE_LIB=args.slice_lib, MODEL_LIB=args.model, WRAPPER=str(work / "l1d_model.v"),
+               VIEW_SDC=args.constraints)
     netlist = run_side("netlist", args, work, env)
     model = run_side("model", args, work, env)
 

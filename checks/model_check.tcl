@@ -2,9 +2,11 @@ set corner $::env(CORNER)
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# one side a session: the routed netlist with its parasitics, or the timing model in a wrapper
+# one side a session: the routed netlist with its parasitics, or the timing model in a wrapper. the
+# SLVT libraries are read too, since the 1.1 GHz grade's repair takes SLVT cells.
 if {$::env(SIDE) eq "netlist"} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_\[LR\]VT_${kit_corner}_nldm_2*.lib*]] {
+  set libraries $platform/lib/NLDM/asap7sc7p5t_*
+  foreach lib [lsort [glob ${libraries}_\[LR\]VT_${kit_corner}_nldm_2*.lib* ${libraries}_SLVT_${kit_corner}_nldm_2*.lib*]] {
     read_liberty $lib
   }
   read_liberty $::env(SLICE_LIB)
@@ -19,9 +21,16 @@ if {$::env(SIDE) eq "netlist"} {
 
 # the same conditions on both sides: clock edges and inputs ideal at the pins, 10 fF on each output and
 # no uncertainty, so that the worst slack of a group with zero port delays gives its setup, hold and
-# clock-to-output times
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_fabric -period 4000 [get_ports clk_fabric]
+# clock-to-output times. the periods and crossing bounds are those of the views' constraints.
+source [file join [file dirname [info script]] sdc_clocks.tcl]
+set view_clocks [sdc_clocks $::env(VIEW_SDC)]
+foreach key {{periods clk_core} {periods clk_fabric} {bounds {clk_core clk_fabric}} {bounds {clk_fabric clk_core}}} {
+  if {![dict exists $view_clocks {*}$key]} {
+    error "no [join $key { }] in $::env(VIEW_SDC)"
+  }
+}
+create_clock -name clk_core -period [dict get $view_clocks periods clk_core] [get_ports clk_core]
+create_clock -name clk_fabric -period [dict get $view_clocks periods clk_fabric] [get_ports clk_fabric]
 set_propagated_clock [all_clocks]
 set_load 10 [all_outputs]
 
@@ -33,9 +42,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the crossings as the views' constraints give them
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay [dict get $view_clocks bounds {clk_core clk_fabric}] -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay [dict get $view_clocks bounds {clk_fabric clk_core}] -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 set groups {

@@ -2,13 +2,15 @@
 set -uo pipefail
 level=${1:-}
 views=${2:-rtl netlist}
-build=${RESET_BUILD:-build/scan/$level}
+build=${RESET_BUILD:-${SCAN_WORK:-build/scan}/$level}
 rtl=${RTL_DIR:-rtl}
 slice_model=${SLICE_MODEL:-rtl}
-pending=${PENDING:-build/checks/pending_scan.txt}
+pending=${PENDING:-${CHECK_WORK:-build/checks}/pending_scan.txt}
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 key=reset-x-$level
 root=$PWD
+build_path=$build
+[[ $build = /* ]] || build_path=$root/$build
 status=0
 
 pending_row() {
@@ -17,9 +19,9 @@ pending_row() {
   status=1
 }
 
-# the routed netlist where it exists, else the placed one; the top's from TOP_BUILD
+# the routed netlist where it exists, else the placed one, from SLICE_BUILD and TOP_BUILD
 level_netlist() {
-  local folder=build/$1
+  local folder=${SLICE_BUILD:-build/l1d_slice}
   [ $1 = l1d ] && folder=${TOP_BUILD:-build/l1d}
   for candidate in $folder/final/$1.v $folder/flow/results/asap7/$1/base/6_final.v $folder/abstract/$1.v; do
     if [ -f "$candidate" ]; then
@@ -47,7 +49,7 @@ case $level in
   l1d) controls="lsu_req_ready wb_valid l2_req_valid l2_fill_ready ahb_hreadyout ahb_hresp $(printf 'scan_out[%d] ' {0..39})" ;;
   *) echo "usage: checks/reset_x.sh l1d_slice|l1d [rtl|netlist]"; exit 2 ;;
 esac
-for file in designs/$level.json designs/l1d_slice.json tests/scan/reset_x_tb.sv sim/l1d_sim_pkg.sv sim/ICGx2_ASAP7_75t_L.v; do
+for file in designs/$level.json designs/l1d_slice.json tests/scan/reset_x_tb.sv sim/l1d_sim_pkg.sv sim/ICGx2_ASAP7_75t_L.v "$rtl/l1d_pkg.sv"; do
   if [ ! -f "$file" ]; then
     pending_row "missing input $file"
     exit 1
@@ -99,7 +101,7 @@ for view in $views; do
       fi
       {
         ls "$models"/asap7sc7p5t_*.v "$models"/empty.v
-        echo "$root/$build/reset_cells.v"
+        echo "$build_path/reset_cells.v"
         for file in $netlists; do
           echo "$(realpath "$file")"
         done

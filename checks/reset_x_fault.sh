@@ -1,14 +1,15 @@
 #!/bin/bash
 set -uo pipefail
-build=build/checks/reset_fault
+build=${CHECK_WORK:-build/checks}/reset_fault
+rtl=${RTL_DIR:-rtl}
 rm -rf $build
 mkdir -p $build
-cp -r rtl $build/rtl
+cp -r $rtl $build/rtl
 
 # the sweep's active flag loses its reset, so sweep_done holds X after reset
 awk '/if \(!rst_n\)/ { reset = 1 } reset && !done && /active <= 1.b0;/ { done = 1; next } { print }' \
-  rtl/l1d_sweep.sv > $build/rtl/l1d_sweep.sv
-if cmp -s rtl/l1d_sweep.sv $build/rtl/l1d_sweep.sv; then
+  $rtl/l1d_sweep.sv > $build/rtl/l1d_sweep.sv
+if cmp -s $rtl/l1d_sweep.sv $build/rtl/l1d_sweep.sv; then
   echo "RESET FAULT FAIL: the fault was not planted"
   exit 1
 fi

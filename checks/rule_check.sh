@@ -2,10 +2,11 @@
 set -euo pipefail
 export LEVEL=$1
 export DEF=$2
-export REPORT=${REPORT:-build/checks/rule_check_$1.txt}
-export PENDING=${PENDING:-build/checks/pending.txt}
+work=${CHECK_WORK:-build/checks}
+export REPORT=${REPORT:-$work/rule_check_$1.txt}
+export PENDING=${PENDING:-$work/pending.txt}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-export SLICE_LEF=${SLICE_LEF:-build/l1d_slice/abstract/l1d_slice.lef}
+export SLICE_LEF=${SLICE_LEF:-${SLICE_BUILD:-build/l1d_slice}/abstract/l1d_slice.lef}
 mkdir -p "$(dirname "$REPORT")" "$(dirname "$PENDING")"
 if [ ! -f "$DEF" ]; then
   echo "FAIL database: $DEF is missing"

@@ -2,7 +2,7 @@
 set -uo pipefail
 slice_def=$1
 top_def=${2:-}
-work=build/checks/rule_fault
+work=${CHECK_WORK:-build/checks}/rule_fault
 mkdir -p $work
 export PENDING=$work/pending.txt
 status=0

@@ -2,12 +2,15 @@
 set -uo pipefail
 level=${1:-}
 netlist=${2:-}
-build=${SCAN_BUILD:-build/scan/$level}
+build=${SCAN_BUILD:-${SCAN_WORK:-build/scan}/$level}
 slice_model=${SLICE_MODEL:-netlist}
-pending=${PENDING:-build/checks/pending_scan.txt}
+pending=${PENDING:-${CHECK_WORK:-build/checks}/pending_scan.txt}
+rtl=${RTL_DIR:-rtl}
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 key=scan-shift-$level
 root=$PWD
+build_path=$build
+[[ $build = /* ]] || build_path=$root/$build
 status=0
 
 pending_row() {
@@ -25,9 +28,9 @@ finish() {
   exit $status
 }
 
-# the routed netlist where it exists, else the placed one; the top's from TOP_BUILD
+# the routed netlist where it exists, else the placed one, from SLICE_BUILD and TOP_BUILD
 level_netlist() {
-  local folder=build/$1
+  local folder=${SLICE_BUILD:-build/l1d_slice}
   [ $1 = l1d ] && folder=${TOP_BUILD:-build/l1d}
   for candidate in $folder/final/$1.v $folder/flow/results/asap7/$1/base/6_final.v $folder/abstract/$1.v; do
     if [ -f "$candidate" ]; then
@@ -53,7 +56,7 @@ if [ -z "$netlist" ] || [ ! -f "$netlist" ]; then
   finish
 fi
 echo "netlist $netlist"
-for file in "$models"/asap7sc7p5t_SEQ_RVT_TT_220101.v sim/ICGx2_ASAP7_75t_L.v tests/scan/scan_shift_tb.sv; do
+for file in "$models"/asap7sc7p5t_SEQ_RVT_TT_220101.v sim/ICGx2_ASAP7_75t_L.v tests/scan/scan_shift_tb.sv "$rtl/l1d_pkg.sv"; do
   if [ ! -f "$file" ]; then
     pending_row "missing input $file"
     finish
@@ -105,15 +108,15 @@ if [ $? -ne 0 ]; then
 fi
 
 {
-  echo "-I$root/$build"
+  echo "-I$build_path"
   [ $level = l1d ] && echo "+define+SCAN_TOP"
   echo "$root/sim/l1d_sim_pkg.sv"
   echo "$root/sim/fakeram_32x46.v"
   echo "$root/sim/fakeram_256x128.v"
   echo "$root/sim/ICGx2_ASAP7_75t_L.v"
-  echo "$root/rtl/l1d_pkg.sv"
+  echo "$(realpath "$rtl/l1d_pkg.sv")"
   ls "$models"/asap7sc7p5t_*.v "$models"/empty.v
-  echo "$root/$build/cells.v"
+  echo "$build_path/cells.v"
   [ $level = l1d ] && [ $slice_model = stub ] && echo "$root/tests/scan/l1d_slice_stub.sv"
   for file in $netlists; do
     echo "$(realpath "$file")"

@@ -1,12 +1,12 @@
 #!/bin/bash
 set -uo pipefail
-build=build/checks/scan_fault
+build=${CHECK_WORK:-build/checks}/scan_fault
 mkdir -p $build
 status=0
 
-# the routed netlist where it exists, else the placed one; the top's from TOP_BUILD
+# the routed netlist where it exists, else the placed one, from SLICE_BUILD and TOP_BUILD
 level_netlist() {
-  local folder=build/$1
+  local folder=${SLICE_BUILD:-build/l1d_slice}
   [ $1 = l1d ] && folder=${TOP_BUILD:-build/l1d}
   for candidate in $folder/final/$1.v $folder/flow/results/asap7/$1/base/6_final.v $folder/abstract/$1.v; do
     if [ -f "$candidate" ]; then

@@ -4,6 +4,7 @@ import hashlib
 import json
 import os
 import re
+import subprocess
 import sys
 
 SLVT_LIMIT = 28.0
@@ -13,17 +14,22 @@ IR_LIMIT_PCT = 3.0
 SLICES = 8
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP", "ENDCAP"}
 
+slice_build = os.environ.get("SLICE_BUILD", "build/l1d_slice")
+slice_signoff = os.environ.get("SLICE_SIGNOFF", "build/signoff/l1d_slice.full")
 top_build = os.environ.get("TOP_BUILD", "build/l1d")
 top_signoff = os.environ.get("TOP_SIGNOFF", "build/signoff/l1d.full")
+check_work = os.environ.get("CHECK_WORK", "build/checks")
+# a build's configuration is flow/NAME/config.mk for the build folder build/NAME
+slice_config = os.environ.get("SLICE_CONFIG", f"flow/{os.path.basename(os.path.normpath(slice_build))}/config.mk")
 parser = argparse.ArgumentParser()
-parser.add_argument("--slice-def", default="build/l1d_slice/final/l1d_slice.def")
+parser.add_argument("--slice-def", default=f"{slice_build}/final/l1d_slice.def")
 parser.add_argument("--top-def", default=f"{top_build}/final/l1d.def")
-parser.add_argument("--slice-netlist", default="build/l1d_slice/synth/l1d_slice.v")
-parser.add_argument("--slice-config", default="flow/l1d_slice/config.mk")
-parser.add_argument("--slice-report", default="build/signoff/l1d_slice.full/report.json")
+parser.add_argument("--slice-netlist", default=f"{slice_build}/synth/l1d_slice.v")
+parser.add_argument("--slice-config", default=slice_config)
+parser.add_argument("--slice-report", default=f"{slice_signoff}/report.json")
 parser.add_argument("--top-report", default=f"{top_signoff}/report.json")
-parser.add_argument("--slice-lef", default="build/l1d_slice/abstract/l1d_slice.lef")
-parser.add_argument("--pending", default="build/checks/pending.txt")
+parser.add_argument("--slice-lef", default=f"{slice_build}/abstract/l1d_slice.lef")
+parser.add_argument("--pending", default=f"{check_work}/pending.txt")
 arguments = parser.parse_args()
 
 lef_folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -205,15 +211,27 @@ else:
     verdict("channels", ok, f"{count} slices in {len(rows)} rows, channels {shown} um (at most {CHANNEL_LIMIT_UM:g})",
             f"widest channel between slices {widest} um, over {CHANNEL_LIMIT_UM:g}")
 
+# a variable of a level's configuration as make reads it, since the grade's configuration takes its
+# floorplan from the 1.0 GHz one by an include
+def config_value(path, name):
+    if not os.path.exists(path):
+        raise Unreadable(f"{path} is missing")
+    environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", path, "--eval", f"config-value: ; @echo $({name})",
+                             "config-value"], capture_output=True, text=True, env=environment, timeout=60)
+    value = result.stdout.strip()
+    if result.returncode != 0 or not value:
+        raise Unreadable(f"no {name} in {path} ({result.stderr.strip() or 'empty'})")
+    return value
+
+
 # slice outline and utilization of its core by cells and macros
 design = levels["l1d_slice"]
 if isinstance(design, str):
     verdict("slice_utilization", False, f"no routed database: {design}", "no routed slice for its utilization")
 else:
     try:
-        with open(arguments.slice_config) as handle:
-            core = re.search(r"^export CORE_AREA\s*=\s*([\d.\s]+)$", handle.read(), re.M)
-        left, bottom, right, top = (float(value) for value in core.group(1).split())
+        left, bottom, right, top = (float(value) for value in config_value(arguments.slice_config, "CORE_AREA").split())
         core_area = (right - left) * (top - bottom)
         units = design["units"]
         width = (design["die"][2] - design["die"][0]) / units
@@ -239,7 +257,7 @@ else:
                 f"placed {placed:.1f}% of the core with macros, {start:.1f}% at the start (at most {SLICE_UTILIZATION_START:g}%), "
                 f"outline {width:.3f} x {height:.3f} um, height over width {ratio:.3f}",
                 f"slice starts at {start:.1f}% utilization, outline ratio {ratio:.3f}")
-    except (Unreadable, OSError, AttributeError, KeyError, TypeError, ValueError) as error:
+    except (Unreadable, OSError, AttributeError, KeyError, TypeError, ValueError, subprocess.SubprocessError) as error:
         verdict("slice_utilization", False, f"cannot read the areas: {error}")
 
 

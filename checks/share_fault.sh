@@ -1,7 +1,7 @@
 #!/bin/bash
 set -uo pipefail
 def=$1
-work=build/checks/share_fault
+work=${CHECK_WORK:-build/checks}/share_fault
 mkdir -p $work
 
 # the overall share and the drop, which is tied to the database it was measured on, follow the slice

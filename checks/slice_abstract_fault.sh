@@ -4,7 +4,7 @@
 set -uo pipefail
 lef=$1
 def=$2
-work=${3:-build/checks/abstract_fault}
+work=${3:-${CHECK_WORK:-build/checks}/abstract_fault}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p $work
 status=0
