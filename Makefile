@@ -135,7 +135,13 @@ congestion-map:
 	  build/l1d/flow/reports/asap7/l1d/base/congestion.rpt build/pictures/l1d_congestion.png
 	convert build/pictures/l1d_congestion.png -resize 560x doc/images/l1d_congestion.png
 
-ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorplan check-floorplan-fault
+# the 1.1 GHz grade's lock and design checks on release 1.3's patched sources
+.PHONY: design-grade
+design-grade: eco-source
+	$(SIGNOFF) run signoff/l1d_slice_1100.toml --only lock,design --out build/signoff/l1d_slice_1100.design
+	$(SIGNOFF) run signoff/l1d_1100.toml --only lock,design --out build/signoff/l1d_1100.design
+
+ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorplan check-floorplan-fault design-grade
 
 # every level of both products from a clean checkout to GDS and hand-off views, then the sign-off
 # command on each level and the project's own checks; a slice is run whole before its top, whose levels
