@@ -21,3 +21,7 @@ export ECO_SETUP_PS = 20
 # synthesis for the 909 ps target: at the default effort the synthesis estimate missed the clock by 7 ps
 # on the l2_req_valid output, and the placed trial missed it by 36 ps (runs/speed_grade_1100.rst)
 export SYNTH_EFFORT = high
+
+# pins: release 1.2's, box for box
+export PRE_IO_PLACEMENT_TCL = $(L1D_SCRIPTS)/top_pins_release.tcl
+export TOP_PIN_TABLE = $(L1D_ROOT)/flow/l1d_1100/pins.txt
