@@ -1,9 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_\[LR\]_1x_*.lef] $::env(MACRO_LEFS)] {
+foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_*.lef] $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_\[LR\]VT_SS_nldm_2*.lib*]] $::env(MACRO_LIBS)] {
+foreach lib [concat [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2*.lib*]] $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_verilog $::env(NETLIST)
