@@ -13,8 +13,7 @@ PRODUCT ?= 1000
 ifeq ($(PRODUCT),1100)
 SLICE_LEVEL = l1d_slice_1100
 TOP_LEVEL = l1d_1100
-TOP_BUILD ?= build/l1d_1100
-TOP_SIGNOFF ?= build/signoff/l1d_1100.full
+PRODUCT_BUILD = build/l1d_1100
 SLICE_FUNC_SDC = constraints/l1d_slice_1100_func.sdc
 TOP_FUNC_SDC = constraints/l1d_1100_func.sdc
 PRODUCT_TOP = build/l1d_1100
@@ -23,8 +22,7 @@ PRODUCT_WORK = _1100
 else ifeq ($(PRODUCT),1000)
 SLICE_LEVEL = l1d_slice
 TOP_LEVEL = l1d
-TOP_BUILD ?= build/l1d
-TOP_SIGNOFF ?= build/signoff/l1d.full
+PRODUCT_BUILD = build/l1d
 SLICE_FUNC_SDC = constraints/l1d_slice_func.sdc
 TOP_FUNC_SDC = constraints/l1d_func.sdc
 PRODUCT_TOP = $(RELEASE_TOP)
@@ -32,6 +30,14 @@ PRODUCT_SIGNOFF = $(RELEASE_SIGNOFF)
 PRODUCT_WORK =
 else
 $(error PRODUCT is 1000 or 1100, not $(PRODUCT))
+endif
+# a call for one product from within another inherits the caller's exported top, so the top follows
+# the product unless the command line names it
+ifneq ($(origin TOP_BUILD),command line)
+TOP_BUILD := $(PRODUCT_BUILD)
+endif
+ifneq ($(origin TOP_SIGNOFF),command line)
+TOP_SIGNOFF := build/signoff/$(TOP_LEVEL).full
 endif
 SLICE_BUILD = build/$(SLICE_LEVEL)
 SLICE_SIGNOFF = build/signoff/$(SLICE_LEVEL).full

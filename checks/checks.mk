@@ -12,15 +12,24 @@ SLICE_FUNC_SDC ?= constraints/l1d_slice_func.sdc
 SLICE_SHIFT_SDC ?= constraints/l1d_slice_shift.sdc
 TOP_FUNC_SDC ?= constraints/l1d_func.sdc
 TOP_SHIFT_SDC ?= constraints/l1d_shift.sdc
-TOP_VIEWS_SDC ?= $(TOP_FUNC_SDC:%_func.sdc=%_views.sdc)
-# the grade is built from release 1.3's patched copy of the RTL (make eco-source)
-ifeq ($(PRODUCT),1100)
-RTL_DIR ?= build/eco/source/rtl
+# a call of make for one product from within another's inherits the caller's exported folders, so
+# these follow the product unless the command line names them
+ifneq ($(origin TOP_VIEWS_SDC),command line)
+TOP_VIEWS_SDC := $(TOP_FUNC_SDC:%_func.sdc=%_views.sdc)
 endif
-RTL_DIR ?= rtl
-CHECK_WORK ?= build/checks$(PRODUCT_WORK)
-SCAN_WORK ?= build/scan$(PRODUCT_WORK)
-FLAT_BUILD ?= build/flat_timing$(PRODUCT_WORK)
+# the grade is built from release 1.3's patched copy of the RTL (make eco-source)
+ifneq ($(origin RTL_DIR),command line)
+RTL_DIR := $(if $(filter 1100,$(PRODUCT)),build/eco/source/rtl,rtl)
+endif
+ifneq ($(origin CHECK_WORK),command line)
+CHECK_WORK := build/checks$(PRODUCT_WORK)
+endif
+ifneq ($(origin SCAN_WORK),command line)
+SCAN_WORK := build/scan$(PRODUCT_WORK)
+endif
+ifneq ($(origin FLAT_BUILD),command line)
+FLAT_BUILD := build/flat_timing$(PRODUCT_WORK)
+endif
 export SLICE_BUILD SLICE_SIGNOFF TOP_BUILD TOP_SIGNOFF SLICE_FUNC_SDC SLICE_SHIFT_SDC TOP_FUNC_SDC TOP_SHIFT_SDC \
   TOP_VIEWS_SDC RTL_DIR CHECK_WORK SCAN_WORK FLAT_BUILD
 
