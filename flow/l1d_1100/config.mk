@@ -15,6 +15,11 @@ export ADDITIONAL_GDS = $(L1D_ROOT)/build/l1d_slice_1100/final/l1d_slice.gds
 # repair may take SLVT cells on the critical cones; synthesis maps to LVT and RVT as in the 1.0 GHz
 # product, and LVT, named first, gives the flops, the clock tree and the hold buffers
 export ASAP7_USE_VT = LVT RVT SLVT
+
+# setup repair aims 20 ps past zero, in the placed repair, after the tree and in the routed ECO. the
+# router's own extraction read the l2_req_ready paths of the routed top 12 ps above sign-off's way of
+# timing them, and one changed input of the layout moved the top's setup by 9 to 14 ps
+# (runs/speed_grade_1100.rst, section The flow against sign-off)
 export SETUP_SLACK_MARGIN = 20
 export ECO_SETUP_PS = 20
 
@@ -25,3 +30,9 @@ export SYNTH_EFFORT = high
 # pins: release 1.2's, box for box
 export PRE_IO_PLACEMENT_TCL = $(L1D_SCRIPTS)/top_pins_release.tcl
 export TOP_PIN_TABLE = $(L1D_ROOT)/flow/l1d_1100/pins.txt
+
+# the routed ECO upsizes the driver of each pin over 180 ps at the slow corner on the router's extraction.
+# sign-off's extraction read the grade's 193 um wire from the north edge's l2 input buffer across the
+# north slice row at 325 ps where the router read 191 ps, among the parallel l2 wires on m7, so the
+# 1.0 GHz product's 270 ps, which allowed for 15%, would leave it over the 320 ps limit
+export ECO_SLEW_PS = 180

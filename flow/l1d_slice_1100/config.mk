@@ -9,4 +9,8 @@ export SDC_FILE = $(SLICE_ROOT)/constraints/l1d_slice_1100_func.sdc
 # repair may take SLVT cells on the critical cones; synthesis maps to LVT and RVT as in the 1.0 GHz
 # product, and LVT, named first, gives the flops, the clock tree and the hold buffers
 export ASAP7_USE_VT = LVT RVT SLVT
+
+# setup repair aims 20 ps past zero. on the routed slice the router's own extraction read the worst
+# path 6 ps under sign-off's figure (+51.6 against +57.9 ps), and the slice's budgets leave it 50 ps
+# (runs/speed_grade_1100.rst, section Slice budgets)
 export SETUP_SLACK_MARGIN = 20
