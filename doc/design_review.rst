@@ -606,3 +606,83 @@ patched bench in ``eco/``. Rows L1 to L5 are the findings of the reading of rele
      - Where they lie is stated in the run table; all have free tracks and detailed routing is clean.
      - ``flow/scripts/congestion_regions.py`` on release 1.2's global-route report (``runs/runs.rst``,
        row b8); sign-off ``routing`` in the release run
+
+Speed grade review
+==================
+
+The plan of the 1.1 GHz speed grade and its locked limits were read against the budgets across the
+change (rows G1 to G4), and the reading of release 1.3 gave rows M1 to M5. Each row names the run or
+check that covers it; the grade's runs are recorded in ``runs/speed_grade_1100.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench runs ``clk_fabric`` at four ``clk_core`` periods, 3.636 ns at 909 ps, and sign-off's
+       power check refuses a workload clock more than 1% faster than its signed-off period, so a grade
+       signed off at 4.0 ns fails power and bench.
+     - high
+     - The grade's constraints create ``clk_fabric`` at four ``clk_core`` periods, and its design file
+       gives both clocks at those periods. The bench is unchanged.
+     - ``l1d_1100`` sign-off: ``bench``, ``power`` and ``clocks`` pass with ``clk_fabric`` at 3.636 ns
+   * - G2
+     - Useful skew at the port registers is bounded by 45.5 ps of the mean arrival at 909 ps, and
+       release 1.3's port registers already spread over 36.8 ps.
+     - medium
+     - No useful skew at the port registers; the grade closed without useful skew anywhere beyond the
+       1.0 GHz product's buffer behind the L2 payload gate.
+     - ``l1d_1100`` sign-off ``clocks``; ``make check-clock PRODUCT=1100``
+   * - G3
+     - SLVT on a critical cone also shortens the short paths of its launch segment, and hold at FF was
+       +2.3 ps at the top and in flat timing.
+     - medium
+     - Repair takes SLVT cells only where setup needs them, synthesis keeps LVT and RVT, and the hold
+       buffers and SLVT share are recorded by stage.
+     - ``runs/speed_grade_1100.rst``, section SLVT share and hold buffers by stage; hold at FF +2.4 ps
+       at the top, and in flat timing +11.5 ps at SS and +5.3 ps at FF
+   * - G4
+     - The loss of 91 ps is wrong for port paths, whose budgets shrink with the cycle.
+     - low
+     - The trial reads the worst slack by class of path, and the levers were aimed at the classes that
+       missed.
+     - ``make -f tools/top.mk path-classes`` (``runs/speed_grade_1100.rst``, section Trial at placement)
+   * - M1
+     - A second ``make signoff`` in one build rewrites the slice's views and lays out the top and the
+       ECO again.
+     - medium
+     - Each stage follows a content stamp of its inputs, views and final files are copied only where
+       they differ, and the GDS merge no longer runs on every call.
+     - a clean clone laid out every level, and a further ``make signoff-layout`` there took 44 s and laid
+       out nothing (``runs/speed_grade_1100.rst``, section Stages by content)
+   * - M2
+     - The ECO raised the hierarchy's clock skew at SS from 48.7 to 72.5 ps, its 32 flops behind a gate
+       and a buffer on the counters' branch.
+     - low
+     - Release 1.3 stays as released; the grade builds its tree afresh with those flops among the rest.
+     - ``make check-clock PRODUCT=1100``: 35.3 ps of skew and 490.6 ps of insertion at SS on the
+       release layout
+   * - M3
+     - The ECO's power goal is judged on the patched bench's workload (40.03 mW); on release 1.2's the
+       block reads 40.12 mW against 40.13 mW.
+     - low
+     - Both figures stay side by side in the records.
+     - ``runs/eco_wrap_stall.rst`` and ``runs/release_1.3.rst``
+   * - M4
+     - The global-route report counts 8,904 gcells where the log counts 9,116 edges.
+     - low
+     - Listed. The report gives one entry a gcell and direction with the capacity and use summed over
+       the layers, and its tracks add up to the log's 9,154; the log counts gcell edges layer by layer,
+       so 212 edges more would be gcells over capacity on two layers. The router's per-layer counts were
+       not read, so this stays unconfirmed.
+     - open
+   * - M5
+     - Two hand-made saturation mutants survive the sign-off bench and only the saturation bench catches
+       them.
+     - low
+     - The saturation bench and its fault run stay in ``make signoff`` (``make eco-checks``).
+     - ``make eco-checks`` in the release run

@@ -38,6 +38,32 @@ top as the block. For integration:
   read, where release 1.2 answered 0 with no wait state.
 
 
+The 1.1 GHz grade
+=================
+
+Release 1.4 adds a second implementation of release 1.3's function for compute units that run
+``clk_core`` at 1.1 GHz. It is closed at 909 ps at SS in the same die, floorplan and layers, and its
+signal pins are release 1.2's, box for box, so either grade drops into the same place of the compute
+unit's floorplan. ``make handoff`` writes the grade's views under ``build/handoff_1100``, with the same
+files and names as ``build/handoff``. For integration:
+
+* ``clk_core`` is signed off at 909 ps and ``clk_fabric`` at 3.636 ns, four ``clk_core`` periods, as
+  the bench runs it. The AHB budgets stay 2.0 ns each way, so those paths keep 1.636 ns inside the
+  block, and the crossings between the clocks are bounded by one ``clk_core`` period, 909 ps.
+* The ``clk_core`` port budgets keep the 1.0 GHz product's share of the cycle: 409.05 ps outside on the
+  LSU inputs, 363.6 ps on ``lsu_req_ready`` and the writeback outputs, 499.95 ps each way on the L2
+  port (``constraints/l1d_1100_func.sdc``). Scan shift stays at 10 ns.
+* The timing models are written from ``constraints/l1d_1100_views.sdc``. Their arcs are the grade's
+  own; a model of one grade must not stand in for the other.
+* The slice is the grade's own layout in the same outline, with the same pin edge. Its outside budgets
+  are derived bus by bus (``constraints/l1d_slice_budgets.rst``, section The 1.1 GHz grade).
+* Repair may use SLVT cells: 3.4% of the slice's cells and 12% of the top's are SLVT, against none in
+  the 1.0 GHz product, so leakage and the power at TT are higher. The SRAMs' power for the drop
+  analysis is the sheet's 4 and 1 mW scaled to 4.4 and 1.1 mW.
+* Ports, resets, the 40 scan chains and their ports, reserved tracks and supply straps are the 1.0 GHz
+  product's; the order of the flops in each chain follows the grade's own placement.
+
+
 Hand-off files
 ==============
 

@@ -547,3 +547,78 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - trunks held to M6 and M7 in every routing stage: rule check clean, skew 72.5 ps; layout of
        release 1.3, rebuilt byte for byte by the release run of ``0c9f9c8`` (SIGNOFF PASS at all three
        levels)
+   * - l1d_slice_1100
+     - g1
+     - detailed route
+     - +110.9 (router)
+     - 0
+     - -
+     - 1
+     - 0
+     - -
+     - the 1.1 GHz grade's slice at 909 ps with the 1.0 GHz product's outside budgets: the first routed
+       slice, whose views the grade's placed top read for the budgets (``runs/speed_grade_1100.rst``)
+   * - l1d_1100
+     - g2
+     - placement
+     - -36.2 (placement)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - trial A: the top synthesized at the default effort, the 1.0 GHz slice's views: ``l2_req_ready``
+       into the L2 arbiter and the LSU ready logic missed
+   * - l1d_1100
+     - g3
+     - placement
+     - -5.0 (placement)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - trial B: synthesis at high effort, the grade's first slice: within 5% of the period, on to the
+       tree
+   * - l1d_slice_1100
+     - g4
+     - sign-off
+     - +57.9 (sign-off)
+     - 0
+     - +5.3
+     - 1
+     - 0
+     - 3,045
+     - the slice's budgets by bus from trial B's placed top: SIGNOFF PASS
+   * - l1d_1100
+     - g5
+     - sign-off
+     - +40.2 (sign-off)
+     - 0
+     - +3.3
+     - -
+     - 0
+     - 9,152
+     - trial B routed: sign-off passed every check but levels, which a rebuilt slice GDS had left
+       without a run of its own; 1,957 of 2,002 pins off release 1.2's places
+   * - l1d_1100
+     - g6
+     - sign-off
+     - +28.8 (sign-off)
+     - 0
+     - +2.0
+     - 7,254 (adjusted)
+     - 0
+     - 9,181
+     - release 1.2's pins box for box: every check passed but electrical, one pin at 325 ps of slew
+       where the router read 191 ps
+   * - l1d_1100
+     - g7
+     - sign-off (part)
+     - +28.4 (sign-off)
+     - 0
+     - +2.4
+     - 7,254 (adjusted)
+     - -
+     - -
+     - the routed ECO's slew aim at 180 ps: electrical and slack pass; the release layout

@@ -15,6 +15,22 @@ l1d,setup_slack_ns,0.054263
 l1d,synth_cells,31237
 l1d,timed_endpoints,67488
 l1d,wire_length_um,1.45778e+06
+l1d_1100,bench_hit_bytes_per_cycle,64
+l1d_1100,bench_hit_latency_cycles,8
+l1d_1100,cell_area_um2,9181.3
+l1d_1100,cell_power_mw,14.5383
+l1d_1100,core_area_um2,203383
+l1d_1100,die_area_um2,203404
+l1d_1100,excepted_endpoints,376
+l1d_1100,exceptions,12
+l1d_1100,hold_slack_ns,0.001978
+l1d_1100,max_delays_ns,0.909
+l1d_1100,period_ns,0.909
+l1d_1100,power_mw,417.638
+l1d_1100,setup_slack_ns,0.028797
+l1d_1100,synth_cells,31389
+l1d_1100,timed_endpoints,67620
+l1d_1100,wire_length_um,1.50231e+06
 l1d_eco,bench_hit_bytes_per_cycle,64
 l1d_eco,bench_hit_latency_cycles,8
 l1d_eco,cell_area_um2,9172.28
@@ -46,3 +62,18 @@ l1d_slice,setup_slack_ns,0.149012
 l1d_slice,synth_cells,12393
 l1d_slice,timed_endpoints,24510
 l1d_slice,wire_length_um,253954
+l1d_slice_1100,bench_hit_bytes_per_cycle,64
+l1d_slice_1100,bench_hit_latency_cycles,8
+l1d_slice_1100,cell_area_um2,3044.71
+l1d_slice_1100,cell_power_mw,3.54081
+l1d_slice_1100,core_area_um2,7973.98
+l1d_slice_1100,die_area_um2,17414.3
+l1d_slice_1100,excepted_endpoints,0
+l1d_slice_1100,exceptions,2
+l1d_slice_1100,hold_slack_ns,0.005263
+l1d_slice_1100,period_ns,0.909
+l1d_slice_1100,power_mw,50.3874
+l1d_slice_1100,setup_slack_ns,0.057897
+l1d_slice_1100,synth_cells,12348
+l1d_slice_1100,timed_endpoints,24510
+l1d_slice_1100,wire_length_um,245839
