@@ -11,7 +11,7 @@ that cross it. Its ports are specified in Trentonite-L1D interface, and its
 design in Trentonite-L1D specification.
 
 ``make handoff`` writes the views below from the routed databases of the slice
-and of release 1.3's top. The slice, release 1.2's top and release 1.3's top
+and of release 1.3's top, and the same views of the 1.1 GHz grade. The slice, release 1.2's top and release 1.3's top
 are signed off, in the release run of commit ``0c9f9c8`` from a clean checkout
 (``runs/release_1.3.rst``). Figures marked
 (est.) rest on an abstract or on the typical-only SRAM models.
@@ -67,8 +67,10 @@ files and names as ``build/handoff``. For integration:
 Hand-off files
 ==============
 
-``make handoff`` writes one folder for each level under ``build/handoff``.
-``make signoff`` builds the same folders before its sign-off runs.
+``make handoff`` writes one folder for each level under ``build/handoff`` for
+the 1.0 GHz product and under ``build/handoff_1100`` for the 1.1 GHz grade,
+with the same files in each. ``make signoff`` builds the same folders before
+its sign-off runs.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,10 @@
 #!/bin/bash
 # finding L4: the worst flat hold and setup paths of one mode at one corner, from the sign-off runs of
 # the slice and of a top, with the libraries and constraints of checks/flat_timing.sh.
-# usage: flow/scripts/flat_worst_path.sh SLICE_SIGNOFF_DIR TOP_SIGNOFF_DIR MODE CORNER > LOG
+# usage: flow/scripts/flat_worst_path.sh SLICE_SIGNOFF_DIR TOP_SIGNOFF_DIR MODE CORNER [SDC] > LOG, the SDC
+# by default the 1.0 GHz product's of the mode
 set -euo pipefail
-slice=$1 top=$2 mode=$3 corner=$4
+slice=$1 top=$2 mode=$3 corner=$4 sdc=${5:-constraints/l1d_$3.sdc}
 libraries=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 liberty=""
 for vt in RVT LVT SLVT; do
@@ -18,5 +19,5 @@ for file in $liberty $slice/layout/final.v $top/layout/final.v $slice/parasitics
 done
 FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY="$liberty" FLAT_SLICE_NETLIST=$slice/layout/final.v \
   FLAT_TOP_NETLIST=$top/layout/final.v FLAT_TOP_SPEF=$top/parasitics/$corner.spef \
-  FLAT_SLICE_SPEF=$slice/parasitics/$corner.spef FLAT_SDC=constraints/l1d_$mode.sdc \
+  FLAT_SLICE_SPEF=$slice/parasitics/$corner.spef FLAT_SDC=$sdc \
   sta -no_init -no_splash -threads 2 -exit flow/scripts/flat_worst_path.tcl
