@@ -11,10 +11,12 @@ that cross it. Its ports are specified in Trentonite-L1D interface, and its
 design in Trentonite-L1D specification.
 
 ``make handoff`` writes the views below from the routed databases of the slice
-and of release 1.3's top, and the same views of the 1.1 GHz grade. The slice, release 1.2's top and release 1.3's top
-are signed off, in the release run of commit ``0c9f9c8`` from a clean checkout
-(``runs/release_1.3.rst``). Figures marked
-(est.) rest on an abstract or on the typical-only SRAM models.
+and of release 1.3's top, and the same views of the 1.1 GHz grade. The slice,
+release 1.2's top and release 1.3's top are signed off in the release run of
+commit ``0c9f9c8`` from a clean checkout (``runs/release_1.3.rst``), and again,
+with the 1.1 GHz grade's slice and top, in the release run of commit
+``9429def`` (``runs/release_1.4.rst``). Figures marked (est.) rest on an
+abstract or on the typical-only SRAM models.
 
 
 Release 1.3
