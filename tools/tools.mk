@@ -133,7 +133,9 @@ final: finish
 # into a folder of their own, and a view goes into abstract/ only where it differs from the one there,
 # so that the level above is laid out again only when a view changed. the abstract alone is written
 # from the routed database by the abstract target, to another file with LEVEL_LEF and LEVEL_LEF_LOGS.
-VIEW_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_views.sdc
+# the views' constraints sit beside the level's functional constraints: a base of the same clocks takes
+# the released slice's
+VIEW_SDC = $(LEVEL_SDC:%_func.sdc=%_views.sdc)
 VIEW_CORNERS = slow:SS typical:TT fast:FF
 LEVEL_LEF ?= $(LEVEL_BUILD)/abstract/$(DESIGN).lef
 LEVEL_LEF_LOGS ?=

@@ -132,7 +132,7 @@ final: finish
 # a session of its own. they are written afresh when the routed database, its parasitics or the views'
 # scripts and constraints change, into a folder of their own, and go into TOP_VIEWS only where they differ.
 TOP_VIEWS ?= $(TOP_BUILD)/abstract
-TOP_VIEW_SDC = $(PROJECT_ROOT)/constraints/$(TOP_LEVEL)_views.sdc
+TOP_VIEW_SDC = $(TOP_SDC:%_func.sdc=%_views.sdc)
 TOP_VIEW_CORNERS = slow:SS typical:TT fast:FF
 TOP_VIEW_NEW = $(TOP_VIEWS)/new
 TOP_VIEW_FLOW = $(FLOW) run LOG_DIR=$(TOP_VIEWS)/logs VIEW_STAGE=6_final VIEW_TIMING_TCL=$(PROJECT_ROOT)/tools/table_delays.tcl
