@@ -164,25 +164,36 @@ grade: eco-source
 	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_1100 handoff
 	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_1100 handoff
 
-# the rebuilt 1.0 GHz product against the committed digests of release 1.2's slice and release 1.3's
-# ECO top, and the same check refusing a copy whose DEF differs by one comment line
+# the rebuilt released layouts against the committed digests of their releases: release 1.2's slice and
+# release 1.3's ECO top, and release 1.4's grade. the fault run plants one comment line in a copy of
+# each release's top DEF, which its check must refuse.
+RELEASE_DIGESTS = checks/release_1.3.sha256 checks/release_1.4.sha256
 .PHONY: release-digests release-digests-fault
 release-digests:
-	checks/release_digest.sh checks/release_1.3.sha256
+	status=0; \
+	for digests in $(RELEASE_DIGESTS); do checks/release_digest.sh $$digests || status=1; done; \
+	exit $$status
 
 release-digests-fault:
-	rm -rf build/checks/digest_fault && mkdir -p build/checks/digest_fault
-	while read -r digest name; do \
-	  case $$digest in ''|'#'*) continue ;; esac; \
-	  mkdir -p build/checks/digest_fault/$$(dirname $$name) && cp $$name build/checks/digest_fault/$$name || exit 1; \
-	done < checks/release_1.3.sha256
-	echo "# planted" >> build/checks/digest_fault/$(RELEASE_TOP)/final/l1d.def
-	if checks/release_digest.sh checks/release_1.3.sha256 build/checks/digest_fault; then \
-	  echo "RELEASE DIGEST FAULT FAIL: the check took a changed DEF"; exit 1; \
-	else \
-	  echo "RELEASE DIGEST FAULT PASS: the check refused a DEF with one planted line"; \
-	fi
-	rm -rf build/checks/digest_fault
+	status=0; \
+	for digests in $(RELEASE_DIGESTS); do \
+	  rm -rf build/checks/digest_fault && mkdir -p build/checks/digest_fault; \
+	  top=; \
+	  while read -r digest name; do \
+	    case $$digest in ''|'#'*) continue ;; esac; \
+	    mkdir -p build/checks/digest_fault/$$(dirname $$name) && cp $$name build/checks/digest_fault/$$name || exit 1; \
+	    case $$name in */l1d.def) top=$$name ;; esac; \
+	  done < $$digests; \
+	  if [ -z "$$top" ]; then echo "RELEASE DIGEST FAULT FAIL: $$digests names no top DEF"; status=1; continue; fi; \
+	  echo "# planted" >> build/checks/digest_fault/$$top; \
+	  if checks/release_digest.sh $$digests build/checks/digest_fault; then \
+	    echo "RELEASE DIGEST FAULT FAIL: $$digests took a changed $$top"; status=1; \
+	  else \
+	    echo "RELEASE DIGEST FAULT PASS: $$digests refused $$top with one planted line"; \
+	  fi; \
+	done; \
+	rm -rf build/checks/digest_fault; \
+	exit $$status
 
 # release 1.3: the ECO on release 1.2's routed top, which must equal its committed digests
 eco: eco-source
