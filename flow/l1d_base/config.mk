@@ -1,0 +1,30 @@
+# the 1.0 GHz product's base with spare cells: release 1.3's function laid out afresh in release 1.2's
+# die, floorplan, pin edges, layers and rules, which the 1.0 GHz configuration gives. only what differs
+# is set here.
+include $(dir $(lastword $(MAKEFILE_LIST)))../l1d/config.mk
+
+# sources: the released RTL with release 1.3's patches, which make eco-source writes under build/eco
+BASE_RTL = $(L1D_ROOT)/build/eco/source/rtl
+export VERILOG_FILES = $(BASE_RTL)/l1d_pkg.sv $(filter-out %/l1d_pkg.sv,$(sort $(wildcard $(BASE_RTL)/*.sv)))
+
+# the base's slice
+export L1D_SLICE_VIEWS = $(L1D_ROOT)/build/l1d_slice_base/abstract
+export ADDITIONAL_GDS = $(L1D_ROOT)/build/l1d_slice_base/final/l1d_slice.gds
+
+# pins: release 1.2's, box for box, from the table that the 1.1 GHz grade takes as well
+export PRE_IO_PLACEMENT_TCL = $(L1D_SCRIPTS)/top_pins_release.tcl
+export TOP_PIN_TABLE = $(L1D_ROOT)/flow/l1d_1100/pins.txt
+
+# spare cells, created after the first global placement and ahead of the scan stitching
+# (Trentonite-L1D specification, section Spare cells): thirty groups on a 42 x 33 um grid, which
+# leaves three rows of ten in the spine, three more beside the AHB slave, each with a flop on clk_fabric
+# and one on clk_core, and two beside the counters. a group holds the cells of the slice's groups.
+# the groups are fixed in place, and the gates and ties are kept from repair.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(L1D_SCRIPTS)/spare_stitch.tcl
+export SPARE_CELLS = flop:SDFHx1_ASAP7_75t_R:1 nand2:NAND2x1_ASAP7_75t_R:2 nor2:NOR2x1_ASAP7_75t_R:2 \
+  inv:INVx1_ASAP7_75t_R:2 ao21:AO21x1_ASAP7_75t_R:1 oa21:OA21x2_ASAP7_75t_R:1 buf:BUFx2_ASAP7_75t_R:1
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_PITCH = 42 33
+export SPARE_CLOCK = clk_core
+export SPARE_NEAR = u_ahb_regs.* ahb 3 clk_fabric,clk_core u_perf_counters.* cnt 2 clk_core
