@@ -357,3 +357,18 @@ eco-source:
 	done
 	rsync -rc --delete build/eco/patching/ $(ECO_SOURCE)/
 	rm -rf build/eco/patching
+
+# release 1.5: the counter hold on top of release 1.3, written like eco-source. the patches of eco/ come
+# first, then those of eco/hold/ in the order rtl, model, bench and any others sorted by name.
+HOLD_SOURCE = build/hold/source
+HOLD_FIRST = $(wildcard eco/hold/rtl.patch eco/hold/model.patch eco/hold/bench.patch)
+HOLD_PATCHES = $(HOLD_FIRST) $(sort $(filter-out $(HOLD_FIRST),$(wildcard eco/hold/*.patch)))
+.PHONY: hold-source
+hold-source:
+	rm -rf build/hold/patching && mkdir -p build/hold/patching $(HOLD_SOURCE)
+	cp -r rtl model tb tests build/hold/patching/
+	for patch in $(ECO_PATCHES) $(HOLD_PATCHES); do \
+	  patch -d build/hold/patching -p0 --no-backup-if-mismatch -s -F0 < $$patch || exit 1; \
+	done
+	rsync -rc --delete build/hold/patching/ $(HOLD_SOURCE)/
+	rm -rf build/hold/patching

@@ -437,7 +437,7 @@ the data phase.
 
    * - Access
      - Response
-   * - read or write of ``CTRL``
+   * - read or write of ``CTRL`` or ``COUNTER_HOLD``
      - OKAY, no wait state
    * - read of ``STATUS``, ``WRAP_STALL``, ``HIT_LO``, ``HIT_HI``,
        ``MISS_LO`` or ``MISS_HI``
@@ -488,6 +488,13 @@ Register map
      - core
      - [7:0] current epoch, [8] sweep busy in any slice, [9] init done (all
        slices have cleared their tags). Other bits read 0.
+   * - 0x008
+     - ``COUNTER_HOLD``
+     - RW
+     - fabric
+     - [0] ``HOLD``, reset 0 by the fabric reset and kept by the core reset.
+       While ``HOLD`` is 1 the hit and miss counters do not count. Other bits
+       read 0. Added in release 1.5.
    * - 0x020
      - ``WRAP_STALL``
      - RO
@@ -521,7 +528,17 @@ Register map
 
 The table lists ``WRAP_STALL`` ahead of the counters because it answers
 like ``STATUS``. Before release 1.3 offset 0x020 was unmapped and read 0 with
-no wait state.
+no wait state, and before release 1.5 the same held for offset 0x008, where a
+write was ignored.
+
+``COUNTER_HOLD`` is written and read like ``CTRL``. Its write data is
+``ahb_hwdata[0]``, and the write takes effect at the ``clk_fabric`` edge that
+ends its data phase. A read of ``COUNTER_HOLD`` in the data phase of a write to
+it returns the value being written.
+
+The 1.1 GHz speed grade (configurations ``l1d_slice_1100`` and ``l1d_1100``)
+does not carry ``COUNTER_HOLD``. On that grade offset 0x008 is unmapped, reads
+0 and ignores writes, and the counters always count.
 
 Any other offset in the 4 KB window is unmapped. Because a read during the
 tag clear ends with ERROR, a ``STATUS`` read that ends with OKAY always shows
@@ -534,14 +551,87 @@ The hit counter counts loads answered from a line. The miss counter counts
 loads that took or joined a miss entry, including loads that found a parity
 error and all loads while ``ENABLE`` is 0. Each load is counted once, in one
 of the two. Both counters are 64 bits wide, add 0 to 8 a cycle (one event per
-slice) and are cleared by the core reset.
+slice) and are cleared by the core reset. While ``HOLD`` is 1 neither counter
+counts, as given in section Counter hold.
 
 A ``HIT_LO`` read samples the whole counter in one ``clk_core`` cycle during
 the read. It returns the low word and latches the high word of the same
-sample, so the pair cannot tear across a carry. The sample includes every load
-whose writeback was sampled before the read's address phase. The latched high
-words are cleared by the core reset, and ``HIT_HI`` and ``MISS_HI`` read 0
-until the next read of their low word. The same holds for the miss counter.
+sample, so the pair cannot tear across a carry. The sample includes every
+counted load whose writeback was sampled before the read's address phase. The
+latched high words are cleared by the core reset, and ``HIT_HI`` and
+``MISS_HI`` read 0 until the next read of their low word. The same holds for
+the miss counter.
+
+Counter hold
+------------
+
+``HOLD`` stops both counters, so that software can read the hit and the miss
+counter of one instant. ``HOLD`` is synchronized to ``clk_core`` by a two-flop
+synchronizer, and the counters then add 0 in place of each cycle's events.
+Their carries still settle, so a read during a hold returns a settled value.
+``WRAP_STALL`` is not held.
+
+Each load is counted or not according to the value of ``HOLD`` at one instant
+between its acceptance and its writeback, which the ports do not show. The
+interface therefore gives the effect per load in port events, with two bounds
+for each write that changes ``HOLD``. The bounds are ``clk_core`` edges counted
+from the ``clk_fabric`` edge that ends the write's data phase, edge 1 being the
+first rising ``clk_core`` edge after it and edge 0 the last one at or before
+it. A load's acceptance is the edge at which ``lsu_req_valid`` and
+``lsu_req_ready`` are both 1 on its lane, and its writeback is the edge at
+which its ``wb_valid`` is sampled as 1, 8 edges later on a hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Bound
+     - Edge
+     - Loads that it covers
+   * - earlier
+     - 4
+     - A load written back before this edge (at edge 3 or before) is
+       counted or not by the value of ``HOLD`` from before the write.
+   * - later
+     - -4
+     - A load accepted after this edge (at edge -3 or later) is counted or
+       not by the written value.
+
+The bounds are the same for a write of 1 and a write of 0. They cover the
+synchronizer, whose first stage takes the new value at edge 1 or edge 2, and
+the event pipeline. A load's event leaves its slice at least 5 edges after its
+acceptance and at least 3 edges before its writeback, and the counters apply
+the new value to the events that leave the slices at edge 2 or later, to
+those of edge 1 when the synchronizer takes the value at edge 1, and never to
+those of edge 0 or before. The later bound lies before the earlier one because
+no load is written back sooner than 8 edges after its acceptance, so no load
+falls under both.
+
+A fabric reset that clears ``HOLD`` acts as a write of 0 whose data phase ends
+at the ``clk_fabric`` edge at which the fabric registers reset. The rules
+below take a write of 1 to be one made while ``HOLD`` is 0 and a write of 0
+one made while ``HOLD`` is 1. A write that leaves ``HOLD`` as it is changes
+nothing.
+
+* A load written back by the end of the data phase of a write of 1 is
+  counted, provided that it was accepted after the later bound of the write
+  of 0 before it, if there was one.
+* A load accepted after the later bound of a write of 1 and written back
+  before the earlier bound of the next write of 0 is not counted.
+* A load accepted after the later bound of a write of 0 and written back
+  before the earlier bound of the next write of 1 is counted.
+* Any other load may be counted or not, and counter reads are bounded by both
+  cases.
+
+Two ``HIT_LO`` reads that both end with OKAY return the same value and latch
+the same high word when ``HOLD`` is 1 from a write ahead of the first read,
+neither a write of 0 to ``HOLD`` nor a fabric reset comes between that write
+and the end of the second read, and no core reset comes between the two
+reads. The same holds for two ``MISS_LO`` reads. The write may end its data
+phase at the very edge that samples the first read's address phase, because
+the hold is in effect and the carries have settled before that read samples
+the counter. A core reset keeps ``HOLD`` and clears the counters, so that
+reads after it return the cleared value until ``HOLD`` is written 0.
 
 Wrap stall count
 ----------------
@@ -648,18 +738,19 @@ with the other.
        ``l2_fill_ready`` are 0 from the edge given below. Loads in flight
        get no writeback, and stores not yet accepted on the L2 port are
        lost. Core-register reads end with
-       ERROR. ``CTRL`` keeps its value.
+       ERROR. ``CTRL`` and ``COUNTER_HOLD`` keep their values.
      - Each slice writes zero words to all 32 sets of its four tag macros in
        32 cycles, then gives its credits. ``lsu_req_ready`` rises when all
        slices have given their request credits. Core-register reads end with
        ERROR until the tag clear is done.
    * - fabric alone
-     - The AHB slave and ``CTRL`` reset. The slave
+     - The AHB slave, ``CTRL`` and ``COUNTER_HOLD`` reset. The slave
        drives ``ahb_hreadyout`` 1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0 and
        takes no transfer. The core half of a pending read handshake is
        cleared. Core traffic goes on.
-     - ``ENABLE`` is 1 and reaches the slices through the synchronizer. The
-       slave takes transfers again as given below.
+     - ``ENABLE`` is 1 and reaches the slices through the synchronizer.
+       ``HOLD`` is 0, and the counters count again as given in section
+       Counter hold. The slave takes transfers again as given below.
    * - both
      - Both of the above.
      - Both of the above, independently of the order in which the two resets
@@ -841,9 +932,9 @@ Order table
        current epoch.
    * - AHB read of a counter during a burst of events
      - The pair of words is the counter at one ``clk_core`` cycle during the
-       read, not torn. It includes each load whose writeback was sampled
-       before the address phase, and two reads with no core reset between
-       them do not go down.
+       read, not torn. It includes each counted load whose writeback was
+       sampled before the address phase, and two reads with no core reset
+       between them do not go down.
    * - ``CTRL`` write while loads are in flight
      - Each load is handled wholly as enabled or as disabled, and its data is
        correct either way. The new ``ENABLE`` acts in all slices within 8

@@ -1,0 +1,110 @@
+{
+  "top": "l1d",
+  "files": [
+    "build/hold/source/rtl/l1d_pkg.sv",
+    "build/hold/source/rtl/l1d_clock_gate.sv",
+    "build/hold/source/rtl/l1d_sync.sv",
+    "build/hold/source/rtl/l1d_tag_ram.sv",
+    "build/hold/source/rtl/l1d_data_ram.sv",
+    "build/hold/source/rtl/l1d_slice_in.sv",
+    "build/hold/source/rtl/l1d_tag_stage.sv",
+    "build/hold/source/rtl/l1d_data_stage.sv",
+    "build/hold/source/rtl/l1d_miss_queue.sv",
+    "build/hold/source/rtl/l1d_store_queue.sv",
+    "build/hold/source/rtl/l1d_fill_ctrl.sv",
+    "build/hold/source/rtl/l1d_sweep.sv",
+    "build/hold/source/rtl/l1d_replace.sv",
+    "build/hold/source/rtl/l1d_macro_arb.sv",
+    "build/hold/source/rtl/l1d_slice.sv",
+    "build/hold/source/rtl/l1d_spine_select.sv",
+    "build/hold/source/rtl/l1d_arbiter.sv",
+    "build/hold/source/rtl/l1d_lsu_port.sv",
+    "build/hold/source/rtl/l1d_req_xbar.sv",
+    "build/hold/source/rtl/l1d_epoch_mgr.sv",
+    "build/hold/source/rtl/l1d_rsp_xbar.sv",
+    "build/hold/source/rtl/l1d_l2_arb.sv",
+    "build/hold/source/rtl/l1d_fill_router.sv",
+    "build/hold/source/rtl/l1d_ahb_regs.sv",
+    "build/hold/source/rtl/l1d_perf_counters.sv",
+    "build/hold/source/rtl/l1d.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "l1d_tb",
+    "files": [
+      "build/hold/source/model/l1d_ref.sv",
+      "build/hold/source/tb/l1d_bench_pkg.sv",
+      "build/hold/source/tb/l1d_lsu_driver.sv",
+      "build/hold/source/tb/l1d_l2_model.sv",
+      "build/hold/source/tb/l1d_scoreboard.sv",
+      "build/hold/source/tb/l1d_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/hold/source/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=miss",
+      "+test=store",
+      "+test=order",
+      "+test=epoch",
+      "+test=fill_race",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=parity",
+      "+test=cases"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/hold/source/model/l1d_ref.sv",
+  "macros": [
+    "l1d_slice",
+    "fakeram_32x46",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/l1d_metal/config.mk",
+    "sdc": [
+      "constraints/l1d_func.sdc",
+      "constraints/l1d_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
