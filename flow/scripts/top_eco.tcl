@@ -12,6 +12,12 @@ set ::dont_use_patterns $::env(DONT_USE_CELLS)
 set_dont_use $::dont_use_patterns
 
 proc eco_parasitics {} {
+  # a configuration's ROUTED_PARASITICS_TCL extracts the wires as sign-off does (routed_parasitics.tcl)
+  if {[info exists ::env(ROUTED_PARASITICS_TCL)] && $::env(ROUTED_PARASITICS_TCL) ne ""} {
+    source $::env(ROUTED_PARASITICS_TCL)
+    routed_parasitics $::env(RESULTS_DIR)/5_3_eco.spef
+    return
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_3_eco.spef
@@ -92,11 +98,16 @@ proc eco_slew_pins {limit} {
 set resized 0
 set drivers [dict create]
 foreach name [eco_slew_pins $eco_slew] {
+  # an output port over the limit is mended at the driver of its net
   set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
+  set bterm [$block findBTerm $name]
+  if {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+  } elseif {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } else {
     error "eco: no pin $name in the database"
   }
-  set net [$iterm getNet]
   foreach driver [$net getITerms] {
     if {[$driver isOutputSignal]} {
       dict set drivers [[$driver getInst] getName] [$net getName]
