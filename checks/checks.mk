@@ -48,7 +48,8 @@ check-rules-l1d_slice:
 check-rules-l1d:
 	checks/rule_check.sh l1d $(CHECK_TOP_DEF)
 
-# slvt shares, channels, slice utilization and the static drop of both levels
+# slvt shares, channels, slice utilization and the static drop of both levels, with the threshold
+# voltage of the clock tree, clock gates, hold buffers and registers reported beside the shares
 check-shares:
 	python3 checks/share_check.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) --top-report $(TOP_SIGNOFF)/report.json
 

@@ -59,7 +59,12 @@ def read_lef(path, masters):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": "", "area": None}
+                pin = None
+                masters[name] = {"class": "", "area": None, "outputs": set()}
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                masters[name]["outputs"].add(pin)
             elif name and words[0] == "CLASS" and not masters[name]["class"]:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
@@ -146,6 +151,76 @@ def share(slvt, cells):
     return 100.0 * slvt / cells if cells else 0.0
 
 
+# instances that drive a net of the clock tree, from the routed nets marked USE CLOCK
+def clock_drivers(path, design):
+    master_of = {name: master for name, master, location in design["components"]}
+    drivers = set()
+    clock_nets = 0
+    inside = False
+    statement = None
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            text = line.strip()
+            if text.startswith("- "):
+                statement = text
+            elif statement is None:
+                continue
+            elif text.startswith(("+ ROUTED", "NEW ")):
+                text = ";"
+            else:
+                statement += " " + text
+            if not text.endswith(";"):
+                continue
+            words = statement.split()
+            statement = None
+            if "CLOCK" not in words or words[words.index("CLOCK") - 1] != "USE":
+                continue
+            clock_nets += 1
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words)):
+                master = master_of.get(instance)
+                if master and pin in masters.get(master, {}).get("outputs", ()):
+                    drivers.add(instance)
+    if not inside:
+        raise Unreadable(f"{path}: no nets")
+    if not clock_nets:
+        raise Unreadable(f"{path}: no net marked USE CLOCK")
+    return drivers
+
+
+# threshold voltage of the clock tree, its clock gates, the hold buffers and the registers, reported
+# beside the shares and not judged. hold buffers are the repairs' hold and the routed ECO's eco_hold cells.
+VT_CLASSES = (("clock_tree", "buffers and inverters of the clock tree"), ("clock_gates", "clock gates"),
+              ("hold", "hold buffers"), ("registers", "registers"))
+
+
+def vt_classes(path, design):
+    drivers = clock_drivers(path, design)
+    counts = {kind: {"LVT": 0, "RVT": 0, "SLVT": 0} for kind, label in VT_CLASSES}
+    for name, master, location in design["components"]:
+        flavour = vt_of(master)
+        if flavour is None:
+            continue
+        if name in drivers:
+            counts["clock_gates" if master.startswith("ICG") else "clock_tree"][flavour] += 1
+        elif re.match(r"(eco_)?hold_?\d", name):
+            counts["hold"][flavour] += 1
+        elif re.match(r"(DFF|SDF)", master):
+            counts["registers"][flavour] += 1
+    return counts
+
+
+def vt_text(count):
+    total = sum(count.values())
+    if not total:
+        return "none"
+    return ", ".join(f"{flavour} {number} ({100.0 * number / total:.1f}%)" for flavour, number in count.items())
+
+
 levels = {}
 for level, path in (("l1d_slice", arguments.slice_def), ("l1d", arguments.top_def)):
     try:
@@ -155,6 +230,7 @@ for level, path in (("l1d_slice", arguments.slice_def), ("l1d", arguments.top_de
 
 # slvt share of the logic cells, fillers, decaps and taps aside
 counts = {}
+flavours = {}
 for level in ("l1d_slice", "l1d"):
     design = levels[level]
     if isinstance(design, str):
@@ -170,6 +246,13 @@ for level in ("l1d_slice", "l1d"):
     verdict(f"slvt_{level}", cells > 0 and percent <= SLVT_LIMIT,
             f"{percent:.2f}% ({slvt} SLVT of {cells} cells, at most {SLVT_LIMIT:g}%)",
             f"{percent:.2f}% SLVT at {level}, over {SLVT_LIMIT:g}%")
+    try:
+        flavours[level] = vt_classes(arguments.slice_def if level == "l1d_slice" else arguments.top_def, design)
+    except (Unreadable, OSError) as error:
+        print(f"INFO vt_{level}: no flavours counted: {error}")
+        continue
+    for kind, label in VT_CLASSES:
+        print(f"INFO vt_{kind}_{level}: {vt_text(flavours[level][kind])} of {sum(flavours[level][kind].values())} {label}")
 
 # overall: every slice placed at the top, plus the top's own cells
 if "l1d_slice" in counts and "l1d" in counts:
@@ -180,6 +263,11 @@ if "l1d_slice" in counts and "l1d" in counts:
     verdict("slvt_overall", placed == SLICES and percent <= SLVT_LIMIT,
             f"{percent:.2f}% ({slvt} SLVT of {cells} cells in {placed} slices and the top, at most {SLVT_LIMIT:g}%)",
             f"{percent:.2f}% SLVT over the whole cache, over {SLVT_LIMIT:g}%")
+    if "l1d_slice" in flavours and "l1d" in flavours:
+        for kind, label in VT_CLASSES:
+            whole = {flavour: placed * flavours["l1d_slice"][kind][flavour] + flavours["l1d"][kind][flavour]
+                     for flavour in ("LVT", "RVT", "SLVT")}
+            print(f"INFO vt_{kind}_overall: {vt_text(whole)} of {sum(whole.values())} {label} in {placed} slices and the top")
 else:
     alone = ""
     if "l1d_slice" in counts:
