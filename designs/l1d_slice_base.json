@@ -1,21 +1,21 @@
 {
   "top": "l1d_slice",
   "files": [
-    "build/eco/source/rtl/l1d_pkg.sv",
-    "build/eco/source/rtl/l1d_clock_gate.sv",
-    "build/eco/source/rtl/l1d_sync.sv",
-    "build/eco/source/rtl/l1d_tag_ram.sv",
-    "build/eco/source/rtl/l1d_data_ram.sv",
-    "build/eco/source/rtl/l1d_slice_in.sv",
-    "build/eco/source/rtl/l1d_tag_stage.sv",
-    "build/eco/source/rtl/l1d_data_stage.sv",
-    "build/eco/source/rtl/l1d_miss_queue.sv",
-    "build/eco/source/rtl/l1d_store_queue.sv",
-    "build/eco/source/rtl/l1d_fill_ctrl.sv",
-    "build/eco/source/rtl/l1d_sweep.sv",
-    "build/eco/source/rtl/l1d_replace.sv",
-    "build/eco/source/rtl/l1d_macro_arb.sv",
-    "build/eco/source/rtl/l1d_slice.sv"
+    "rtl/l1d_pkg.sv",
+    "rtl/l1d_clock_gate.sv",
+    "rtl/l1d_sync.sv",
+    "rtl/l1d_tag_ram.sv",
+    "rtl/l1d_data_ram.sv",
+    "rtl/l1d_slice_in.sv",
+    "rtl/l1d_tag_stage.sv",
+    "rtl/l1d_data_stage.sv",
+    "rtl/l1d_miss_queue.sv",
+    "rtl/l1d_store_queue.sv",
+    "rtl/l1d_fill_ctrl.sv",
+    "rtl/l1d_sweep.sv",
+    "rtl/l1d_replace.sv",
+    "rtl/l1d_macro_arb.sv",
+    "rtl/l1d_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,27 +33,27 @@
   "bench": {
     "top": "l1d_tb",
     "files": [
-      "build/eco/source/rtl/l1d_spine_select.sv",
-      "build/eco/source/rtl/l1d_arbiter.sv",
-      "build/eco/source/rtl/l1d_lsu_port.sv",
-      "build/eco/source/rtl/l1d_req_xbar.sv",
-      "build/eco/source/rtl/l1d_epoch_mgr.sv",
-      "build/eco/source/rtl/l1d_rsp_xbar.sv",
-      "build/eco/source/rtl/l1d_l2_arb.sv",
-      "build/eco/source/rtl/l1d_fill_router.sv",
-      "build/eco/source/rtl/l1d_ahb_regs.sv",
-      "build/eco/source/rtl/l1d_perf_counters.sv",
-      "build/eco/source/rtl/l1d.sv",
-      "build/eco/source/model/l1d_ref.sv",
-      "build/eco/source/tb/l1d_bench_pkg.sv",
-      "build/eco/source/tb/l1d_lsu_driver.sv",
-      "build/eco/source/tb/l1d_l2_model.sv",
-      "build/eco/source/tb/l1d_scoreboard.sv",
-      "build/eco/source/tb/l1d_tb.sv"
+      "rtl/l1d_spine_select.sv",
+      "rtl/l1d_arbiter.sv",
+      "rtl/l1d_lsu_port.sv",
+      "rtl/l1d_req_xbar.sv",
+      "rtl/l1d_epoch_mgr.sv",
+      "rtl/l1d_rsp_xbar.sv",
+      "rtl/l1d_l2_arb.sv",
+      "rtl/l1d_fill_router.sv",
+      "rtl/l1d_ahb_regs.sv",
+      "rtl/l1d_perf_counters.sv",
+      "rtl/l1d.sv",
+      "model/l1d_ref.sv",
+      "tb/l1d_bench_pkg.sv",
+      "tb/l1d_lsu_driver.sv",
+      "tb/l1d_l2_model.sv",
+      "tb/l1d_scoreboard.sv",
+      "tb/l1d_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/source/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -74,7 +74,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/l1d_ref.sv",
+  "model": "model/l1d_ref.sv",
   "macros": [
     "fakeram_32x46",
     "fakeram_256x128"

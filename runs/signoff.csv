@@ -77,3 +77,18 @@ l1d_slice_1100,setup_slack_ns,0.057897
 l1d_slice_1100,synth_cells,12348
 l1d_slice_1100,timed_endpoints,24510
 l1d_slice_1100,wire_length_um,245839
+l1d_slice_base,bench_hit_bytes_per_cycle,64
+l1d_slice_base,bench_hit_latency_cycles,8
+l1d_slice_base,cell_area_um2,3061.58
+l1d_slice_base,cell_power_mw,3.40365
+l1d_slice_base,core_area_um2,7973.98
+l1d_slice_base,die_area_um2,17414.3
+l1d_slice_base,excepted_endpoints,0
+l1d_slice_base,exceptions,2
+l1d_slice_base,hold_slack_ns,0.005563
+l1d_slice_base,period_ns,1
+l1d_slice_base,power_mw,46.0995
+l1d_slice_base,setup_slack_ns,0.147831
+l1d_slice_base,synth_cells,12393
+l1d_slice_base,timed_endpoints,24518
+l1d_slice_base,wire_length_um,251223

@@ -28,3 +28,10 @@ export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
 export SPARE_PITCH = 42 33
 export SPARE_CLOCK = clk_core
 export SPARE_NEAR = u_ahb_regs.* ahb 3 clk_fabric,clk_core u_perf_counters.* cnt 2 clk_core
+
+# the routed ECO repairs on the wires as sign-off extracts them. the router's own extraction cuts a long
+# straight wire into pieces of under 50 ohm and spreads its coupling along them, where sign-off's keeps
+# each straight wire as one resistor with its coupling on the far node, so that in the 1.1 GHz grade a
+# 187 um M7 run between two l2 wires over the north slice row read 191 ps of slew in the flow and 325 ps
+# at sign-off (runs/spare_base.rst, section Extraction of long wires)
+export ROUTED_PARASITICS_TCL = $(L1D_SCRIPTS)/routed_parasitics.tcl

@@ -144,7 +144,13 @@ proc spare_group {name x y clocks} {
   set cursor [expr {$cursor + 2 * $site_width}]
   foreach cell $cells {
     lassign $cell kind master index clock
-    set inst_name [expr {$kind in {tie_low tie_high} ? "spare_${name}_$kind" : "spare_${name}_${kind}_$index"}]
+    # tie cells are named apart from the tie nets, since a netlist holds one name for both
+    set inst_name "spare_${name}_${kind}_$index"
+    if {$kind eq "tie_low"} {
+      set inst_name "spare_${name}_tielo_0"
+    } elseif {$kind eq "tie_high"} {
+      set inst_name "spare_${name}_tiehi_0"
+    }
     set inst [odb::dbInst_create $::spare_block $master $inst_name]
     spare_place $inst $cursor $row_y $orient
     set cursor [expr {$cursor + [$master getWidth] + 2 * $site_width}]
@@ -187,10 +193,16 @@ lassign $::env(SPARE_PITCH) pitch_x pitch_y
 set pitch_x [expr {round($pitch_x * $::spare_dbu)}]
 set pitch_y [expr {round($pitch_y * $::spare_dbu)}]
 set grid_index 0
+set flop_step [expr {[info exists ::env(SPARE_FLOP_STEP)] ? $::env(SPARE_FLOP_STEP) : 1}]
 for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pitch_y} {
   for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pitch_x} {
     if {![spare_clear [expr {$x - $pitch_x / 4}] [expr {$y - $::spare_row_height}] [expr {$x + $pitch_x / 4}] [expr {$y + $::spare_row_height}] ::spare_macro_area]} continue
-    spare_group [format g%02d $grid_index] $x $y $::env(SPARE_CLOCK)
+    # SPARE_FLOP_STEP n gives a flop to every n-th grid group only
+    set clocks {}
+    if {$grid_index % $flop_step == $flop_step / 2} {
+      set clocks $::env(SPARE_CLOCK)
+    }
+    spare_group [format g%02d $grid_index] $x $y $clocks
     incr grid_index
   }
 }
