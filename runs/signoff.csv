@@ -31,6 +31,22 @@ l1d_1100,setup_slack_ns,0.028797
 l1d_1100,synth_cells,31389
 l1d_1100,timed_endpoints,67620
 l1d_1100,wire_length_um,1.50231e+06
+l1d_base,bench_hit_bytes_per_cycle,64
+l1d_base,bench_hit_latency_cycles,8
+l1d_base,cell_area_um2,9259.38
+l1d_base,cell_power_mw,13.0292
+l1d_base,core_area_um2,203383
+l1d_base,die_area_um2,203404
+l1d_base,excepted_endpoints,376
+l1d_base,exceptions,12
+l1d_base,hold_slack_ns,0.008981
+l1d_base,max_delays_ns,1
+l1d_base,period_ns,1
+l1d_base,power_mw,381.825
+l1d_base,setup_slack_ns,0.035657
+l1d_base,synth_cells,31505
+l1d_base,timed_endpoints,67696
+l1d_base,wire_length_um,1.4993e+06
 l1d_eco,bench_hit_bytes_per_cycle,64
 l1d_eco,bench_hit_latency_cycles,8
 l1d_eco,cell_area_um2,9172.28
