@@ -286,7 +286,8 @@ $(REPAIR)/l1d.def: $(STAMPS)/repair
 	cp $$layout/l1d.def $@
 
 # the flow's final report, netlist, parasitics and GDS merge with the base slice's GDS, from a database
-# read from the routed DEF. the final DEF must hold every shape of the base but the changed nets' own,
+# read from the routed DEF. the final database stays in the flow's results, where the hand-off views
+# read it. the final DEF must hold every shape of the base but the changed nets' own,
 # which the comparison checks again.
 FINAL = $(METAL_BUILD)/final
 SLICE_GDS = $(SLICE_BUILD)/final/l1d_slice.gds
@@ -316,7 +317,7 @@ $(FINAL)/l1d.def: $(STAMPS)/final
 	  --rerouted $(REPAIR)/rerouted.txt --lef $(TECH_LEF) --top-layer $(TOP_LAYER) > $(METAL_REPORTS)/compare_final.txt || \
 	  (grep FAULT $(METAL_REPORTS)/compare_final.txt; tail -1 $(METAL_REPORTS)/compare_final.txt; exit 1)
 	tail -1 $(METAL_REPORTS)/compare_final.txt
-	rm -f $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_merged.gds $(addprefix $(METAL_RESULTS)/6_final.,odb def gds spef)
+	rm -f $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_merged.gds $(addprefix $(METAL_RESULTS)/6_final.,def gds spef)
 	touch $@
 
 # the flow's own timing of the final layout, the figures that the own timing check compares with
