@@ -2,13 +2,14 @@ SHELL := /bin/bash
 SIGNOFF := signoff
 LEVELS := l1d_slice l1d
 
-# the released top: release 1.3's ECO on release 1.2's routed top
-RELEASE_TOP = build/l1d_eco
-RELEASE_SIGNOFF = build/signoff/l1d_eco.full
+# the released top: release 1.5's metal-only change on the base's routed top
+RELEASE_TOP = build/l1d_metal
+RELEASE_SIGNOFF = build/signoff/l1d_metal.full
 
-# the product that the own checks and the hand-off take: PRODUCT=1000, the 1.0 GHz product (release 1.2's
-# slice under release 1.3's ECO top), or PRODUCT=1100, the 1.1 GHz speed grade. TOP_BUILD and TOP_SIGNOFF
-# name another top to judge beside the product's slice.
+# the product that the own checks and the hand-off take: PRODUCT=1000, the 1.0 GHz product (the base's
+# slice under release 1.5's metal-only change of the base's top), or PRODUCT=1100, the 1.1 GHz speed
+# grade. TOP_BUILD and TOP_SIGNOFF name another top to judge beside the product's slice, as the base's
+# own checks do.
 PRODUCT ?= 1000
 ifeq ($(PRODUCT),1100)
 SLICE_LEVEL = l1d_slice_1100
@@ -20,9 +21,9 @@ PRODUCT_TOP = build/l1d_1100
 PRODUCT_SIGNOFF = build/signoff/l1d_1100.full
 PRODUCT_WORK = _1100
 else ifeq ($(PRODUCT),1000)
-SLICE_LEVEL = l1d_slice
-TOP_LEVEL = l1d
-PRODUCT_BUILD = build/l1d
+SLICE_LEVEL = l1d_slice_base
+TOP_LEVEL = l1d_metal
+PRODUCT_BUILD = $(RELEASE_TOP)
 SLICE_FUNC_SDC = constraints/l1d_slice_func.sdc
 TOP_FUNC_SDC = constraints/l1d_func.sdc
 PRODUCT_TOP = $(RELEASE_TOP)
@@ -59,16 +60,21 @@ include checks/checks.mk
 include tests/scan/scan.mk
 
 # bench of each level, coverage and mutants over the whole RTL, and the same for release 1.3's patched copy
-bench: $(LEVELS:%=bench-%) bench-l1d_eco
+# and for release 1.5's
+bench: $(LEVELS:%=bench-%) bench-l1d_eco bench-l1d_metal
 
 bench-l1d_eco: eco-source
+
+bench-l1d_metal: hold-source
 
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
-mutants: mutants-l1d mutants-l1d_eco
+mutants: mutants-l1d mutants-l1d_eco mutants-l1d_metal
 
 mutants-l1d_eco: eco-source
+
+mutants-l1d_metal: hold-source
 
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage,mutants --out build/signoff/$*.mutants
@@ -134,6 +140,21 @@ pictures:
 	convert build/pictures/l1d_slice.png -resize 240x doc/images/l1d_slice_placed.png
 	convert build/pictures/l1d.png -resize 560x doc/images/l1d_placed.png
 
+# the spare groups of the base, boxed on each level's placed cells
+.PHONY: spare-pictures
+spare-pictures:
+	mkdir -p build/pictures doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} DEF=build/l1d_slice_base/final/l1d_slice.def \
+	  IMAGE=build/pictures/l1d_slice_base_spares.png RESOLUTION=0.05 \
+	  openroad -exit -no_init flow/scripts/spare_picture.tcl > build/pictures/l1d_slice_base_spares.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} DEF=build/l1d_base/final/l1d.def \
+	  EXTRA_LEF=build/l1d_slice_base/abstract/l1d_slice.lef IMAGE=build/pictures/l1d_base_spares.png RESOLUTION=0.1 \
+	  openroad -exit -no_init flow/scripts/spare_picture.tcl > build/pictures/l1d_base_spares.log 2>&1
+	python3 flow/scripts/spare_marks.py build/l1d_slice_base/final/l1d_slice.def build/pictures/l1d_slice_base_spares.png \
+	  0.05 240 doc/images/l1d_slice_base_spares.png
+	python3 flow/scripts/spare_marks.py build/l1d_base/final/l1d.def build/pictures/l1d_base_spares.png \
+	  0.1 560 doc/images/l1d_base_spares.png
+
 # the global router's overflow over the top's floorplan, from the routed top's global-route report
 congestion-map:
 	mkdir -p doc/images build/pictures
@@ -147,7 +168,13 @@ design-grade: eco-source
 	$(SIGNOFF) run signoff/l1d_slice_1100.toml --only lock,design --out build/signoff/l1d_slice_1100.design
 	$(SIGNOFF) run signoff/l1d_1100.toml --only lock,design --out build/signoff/l1d_1100.design
 
-ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorplan check-floorplan-fault design-grade
+# the base's and the metal change's lock and design checks
+.PHONY: design-base
+design-base: eco-source hold-source
+	$(SIGNOFF) run signoff/l1d_slice_base.toml --only lock,design --out build/signoff/l1d_slice_base.design
+	$(SIGNOFF) run signoff/l1d_base.toml --only lock,design --out build/signoff/l1d_base.design
+
+ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorplan check-floorplan-fault design-grade design-base
 
 # every level of both products from a clean checkout to GDS and hand-off views, then the sign-off
 # command on each level and the project's own checks; a slice is run whole before its top, whose levels
@@ -157,6 +184,18 @@ signoff-layout:
 	$(MAKE) -f tools/top.mk final
 	$(MAKE) eco
 	$(MAKE) grade
+	$(MAKE) base
+	$(MAKE) metal
+
+# release 1.5: the base with spare cells, slice and top, laid out at eight threads, and the metal-only
+# change on the base's routed top
+.PHONY: base metal
+base: eco-source
+	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_base THREADS=8 handoff
+	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_base THREADS=8 handoff
+
+metal: base hold-source
+	$(MAKE) -f tools/hold.mk final
 
 # the 1.1 GHz speed grade: release 1.3's function at 909 ps in release 1.2's floorplan
 .PHONY: grade
@@ -312,22 +351,47 @@ handoff-sdc:
 
 # SIGNOFF_FLAGS=--release applies the release bars to every whole run
 SIGNOFF_FLAGS ?=
-# five configurations: the 1.0 GHz product's slice, release 1.2's top (the ECO's start) and the ECO,
-# then the 1.1 GHz grade's slice and top, each slice whole ahead of its top. then every own check on both
-# products, the release digests of the 1.0 GHz product and the ECO's own checks. every verdict and check
-# runs whatever the others give, and the status is non-zero if any failed.
+# eight configurations: release 1.2's slice and top (the ECO's start) and release 1.3's ECO, the 1.1 GHz
+# grade's slice and top, and release 1.5's base slice and top and the metal-only change, each slice whole
+# ahead of its top. then every own check of both products and of the base, the release digests and the
+# own checks of both changes. every verdict and check runs whatever the others give, and the status is
+# non-zero if any failed.
+CONFIGURATIONS = l1d_slice l1d l1d_eco l1d_slice_1100 l1d_1100 l1d_slice_base l1d_base l1d_metal
 signoff: handoff
 	status=0; \
-	$(SIGNOFF) run signoff/l1d_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_slice.full || status=1; \
-	$(SIGNOFF) run signoff/l1d.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d.full || status=1; \
-	$(SIGNOFF) run signoff/l1d_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_eco.full || status=1; \
-	$(SIGNOFF) run signoff/l1d_slice_1100.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_slice_1100.full || status=1; \
-	$(SIGNOFF) run signoff/l1d_1100.toml $(SIGNOFF_FLAGS) --out build/signoff/l1d_1100.full || status=1; \
+	for configuration in $(CONFIGURATIONS); do \
+	  $(SIGNOFF) run signoff/$$configuration.toml $(SIGNOFF_FLAGS) --out build/signoff/$$configuration.full || status=1; \
+	done; \
 	$(MAKE) own-checks PRODUCT=1000 || status=1; \
+	$(MAKE) base-checks || status=1; \
 	$(MAKE) own-checks PRODUCT=1100 || status=1; \
-	for target in release-digests release-digests-fault eco-checks; do \
+	for target in release-digests release-digests-fault eco-checks metal-checks; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	exit $$status
+
+# the own checks of the base, whose top's views and hand-off files go to folders of its own
+BASE_CHECKS = PRODUCT=1000 TOP_LEVEL=l1d_base PRODUCT_TOP=build/l1d_base CHECK_TOP_BUILD=build/l1d_base \
+  CHECK_TOP_SIGNOFF=build/signoff/l1d_base.full RTL_DIR=build/eco/source/rtl CHECK_WORK=build/checks_base \
+  SCAN_WORK=build/scan_base FLAT_BUILD=build/flat_timing_base HANDOFF_DIR=build/handoff_base RULE_CHECKS=build/checks_base
+.PHONY: base-checks
+base-checks:
+	$(MAKE) --no-print-directory handoff-product $(BASE_CHECKS)
+	$(MAKE) --no-print-directory own-checks $(BASE_CHECKS)
+
+# release 1.5's own checks: the metal change's start against the base's digests, the comparison of its
+# routed DEF and the mapping's proof, each refusing a planted fault, then its timing against sign-off's
+# and its cell power on the base's workload, each with a planted fault
+.PHONY: metal-checks
+metal-checks:
+	status=0; \
+	for target in start start-fault route-fault check; do \
+	  $(MAKE) --no-print-directory -f tools/hold.mk $$target || status=1; \
+	done; \
+	python3 checks/metal_timing_check.py || status=1; \
+	checks/metal_timing_fault.sh || status=1; \
+	checks/metal_power.sh || status=1; \
+	checks/metal_power_fault.sh || status=1; \
 	exit $$status
 
 # the ECO's own checks: its start against release 1.2's digests, with a planted difference refused, and

@@ -17,9 +17,10 @@ TOP_SHIFT_SDC ?= constraints/l1d_shift.sdc
 ifneq ($(origin TOP_VIEWS_SDC),command line)
 TOP_VIEWS_SDC := $(TOP_FUNC_SDC:%_func.sdc=%_views.sdc)
 endif
-# the grade is built from release 1.3's patched copy of the RTL (make eco-source)
+# the grade is built from release 1.3's patched copy of the RTL (make eco-source), and the 1.0 GHz
+# product's top from release 1.5's (make hold-source)
 ifneq ($(origin RTL_DIR),command line)
-RTL_DIR := $(if $(filter 1100,$(PRODUCT)),build/eco/source/rtl,rtl)
+RTL_DIR := $(if $(filter 1100,$(PRODUCT)),build/eco/source/rtl,build/hold/source/rtl)
 endif
 ifneq ($(origin CHECK_WORK),command line)
 CHECK_WORK := build/checks$(PRODUCT_WORK)
