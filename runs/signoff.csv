@@ -63,6 +63,22 @@ l1d_eco,setup_slack_ns,0.053374
 l1d_eco,synth_cells,31505
 l1d_eco,timed_endpoints,67620
 l1d_eco,wire_length_um,1.4642e+06
+l1d_metal,bench_hit_bytes_per_cycle,64
+l1d_metal,bench_hit_latency_cycles,8
+l1d_metal,cell_area_um2,9259.38
+l1d_metal,cell_power_mw,13.0302
+l1d_metal,core_area_um2,203383
+l1d_metal,die_area_um2,203404
+l1d_metal,excepted_endpoints,379
+l1d_metal,exceptions,12
+l1d_metal,hold_slack_ns,0.008981
+l1d_metal,max_delays_ns,1
+l1d_metal,period_ns,1
+l1d_metal,power_mw,381.826
+l1d_metal,setup_slack_ns,0.036489
+l1d_metal,synth_cells,31367
+l1d_metal,timed_endpoints,67704
+l1d_metal,wire_length_um,1.50018e+06
 l1d_slice,bench_hit_bytes_per_cycle,64
 l1d_slice,bench_hit_latency_cycles,8
 l1d_slice,cell_area_um2,3073.1
