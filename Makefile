@@ -59,9 +59,10 @@ include model/murphi/model.mk
 include checks/checks.mk
 include tests/scan/scan.mk
 
-# bench of each level, coverage and mutants over the whole RTL, and the same for release 1.3's patched copy
-# and for release 1.5's
-bench: $(LEVELS:%=bench-%) bench-l1d_eco bench-l1d_metal
+# bench of each level, coverage and mutants over the whole RTL, and the same for release 1.5's patched
+# copy, which holds release 1.3's patches and tests with its own. release 1.3's copy alone keeps its
+# targets, which the sign-off of l1d_eco runs whole, and is left out of CI to hold CI near 20 minutes.
+bench: $(LEVELS:%=bench-%) bench-l1d_metal
 
 bench-l1d_eco: eco-source
 
@@ -70,7 +71,7 @@ bench-l1d_metal: hold-source
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
-mutants: mutants-l1d mutants-l1d_eco mutants-l1d_metal
+mutants: mutants-l1d mutants-l1d_metal
 
 mutants-l1d_eco: eco-source
 
