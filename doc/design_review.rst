@@ -686,3 +686,81 @@ check that covers it; the grade's runs are recorded in ``runs/speed_grade_1100.r
      - low
      - The saturation bench and its fault run stay in ``make signoff`` (``make eco-checks``).
      - ``make eco-checks`` in the release run
+
+Change 3 review
+===============
+
+The plan of change 3, the counter hold made in metal only on a base with spare cells, was read against
+the RTL of the AHB slave and the counters, the interface description and the sign-off command's notes
+on ECOs (rows H1 to H5), and the reading of release 1.4 gave rows N1 to N5. The base's runs are in
+``runs/spare_base.rst``, the change's in ``runs/counter_hold_eco.rst`` and the findings' in
+``runs/release_1.5.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - An incremental route of the touched nets on the routed base moves neighbouring wires and clock
+       trunks, even fixed ones, and lowering the top routing layer stops at old guides.
+     - high
+     - Only the change's nets are routed, in a session where every other net is held as special wiring
+       and M6 is the top routing layer; a tapped net keeps its wires and gains a branch.
+     - ``l1d_metal`` sign-off ``frozen`` (base layers, layers M7 to M9 with their vias, clock tree);
+       the change's own comparison with the base, ``make metal-checks``; the rule check's trunk count
+   * - H2
+     - ``ahb_hwdata[1]`` reaches no logic in the base, and its only way north across the south slice
+       row is the held M7.
+     - medium
+     - ``HOLD`` is bit 0 of a new register at 0x008, written from ``ahb_hwdata[0]``.
+     - the patched bench's write and read of 0x008; ``l1d_metal`` sign-off ``electrical``
+   * - H3
+     - A load is counted between acceptance and writeback, which the bench cannot see.
+     - medium
+     - The interface gives the effect per load in port events with two bounds in ``clk_core`` edges,
+       and the model bounds counter reads by both cases.
+     - the patched bench's hold set and cleared under traffic with misses outstanding
+   * - H4
+     - Two reads under hold differ across a core reset alone.
+     - low
+     - The rule holds for two reads that both end OKAY with no core reset between them.
+     - the patched bench's core reset alone while ``HOLD`` is 1
+   * - H5
+     - Without the 1.2 and 1.3 configurations, a passing ``make signoff`` would not cover every level.
+     - low
+     - ``make signoff`` signs off all eight configurations.
+     - the release run's eight verdicts (``runs/release_1.5.rst``)
+   * - N1
+     - The grade's configurations say that LVT gives the hold buffers, but nothing counts it.
+     - low
+     - The share report gives the flavour of clock-tree buffers, clock gates, hold buffers and
+       registers; the hold buffers are RVT, and the record corrects the comment.
+     - ``make check-shares`` (``runs/release_1.5.rst``, N1)
+   * - N2
+     - The grade slice's SLVT share falls from 6.3% to 3.4% between placement and global route,
+       untraced.
+     - low
+     - Traced: the repair before detailed routing swaps SLVT cells back for leakage once setup is met.
+     - the saved databases of each stage (``runs/release_1.5.rst``, N2)
+   * - N3
+     - The grade's spread rests on one layout built before the slew fix.
+     - low
+     - One more layout at density 0.34 with the release settings, after the routed ECO learned to
+       mend an output port.
+     - sign-off ``slack`` of ``build/l1d_1100_spread2`` (``runs/release_1.5.rst``, N3)
+   * - N4
+     - CI's time on an idle machine was not measured for release 1.4.
+     - low
+     - Open: to be measured once on an idle machine before the release run; CI runs release 1.5's
+       patched bench and mutants in place of release 1.3's.
+     - open (``runs/release_1.5.rst``, N4)
+   * - N5
+     - The router reads the north row's M7 L2 wires up to 70% faster than sign-off.
+     - medium
+     - The cause is the network of the router's extraction, which spreads the coupling that sign-off
+       lumps at the far node; the base's routed ECO extracts as sign-off does.
+     - ``runs/spare_base.rst``, section Extraction of long wires; ``l1d_base`` sign-off ``electrical``

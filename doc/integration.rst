@@ -10,8 +10,9 @@ one M6 track in four over each slice row free for nets of the compute unit
 that cross it. Its ports are specified in Trentonite-L1D interface, and its
 design in Trentonite-L1D specification.
 
-``make handoff`` writes the views below from the routed databases of the slice
-and of release 1.3's top, and the same views of the 1.1 GHz grade. The slice,
+``make handoff`` writes the views below from the routed databases of release
+1.5's base slice and of its metal-only change of the base's top, and the same
+views of the 1.1 GHz grade. The slice,
 release 1.2's top and release 1.3's top are signed off in the release run of
 commit ``0c9f9c8`` from a clean checkout (``runs/release_1.3.rst``), and again,
 with the 1.1 GHz grade's slice and top, in the release run of commit
@@ -64,6 +65,38 @@ files and names as ``build/handoff``. For integration:
   analysis is the sheet's 4 and 1 mW scaled to 4.4 and 1.1 mW.
 * Ports, resets, the 40 scan chains and their ports, reserved tracks and supply straps are the 1.0 GHz
   product's; the order of the flops in each chain follows the grade's own placement.
+
+
+Release 1.5
+===========
+
+Release 1.5 adds the read-write register ``COUNTER_HOLD`` at offset 0x008, whose bit ``HOLD`` stops
+the hit and miss counters so that both can be read from one instant (Trentonite-L1D interface, section
+Counter hold). Offset 0x008 was unmapped: its read now returns ``HOLD``, and a write to it takes effect.
+The register was made as a change in metal only on a new base of the 1.0 GHz product, and ``make
+handoff`` gives the change's top, ``l1d_metal``, with the base's slice, ``l1d_slice_base``, as the
+block (Trentonite-L1D specification, section Release 1.5 base and metal change). For integration:
+
+* Ports, pins, pin order, outline, supply straps, reserved tracks and layers are release 1.2's. The
+  top's signal pins are release 1.2's box for box, and the slice's pin edge is the same.
+* The slice and the top are new layouts. Their netlists, GDS, abstracts, timing models and parasitics
+  are new, and the flops of each scan chain follow the base's own placement. The top's chain 39, on
+  ``clk_fabric``, holds 51 flops, three of them spares.
+* Both levels carry spare cells in groups fixed on a grid (specification, section Spare cells): 136 in
+  each slice and 423 at the top, about 1% of each level's cells. The spare gates have their inputs tied
+  low and their outputs open, and the spare flops are scan flops on their domain's chains and clock
+  trees with their data input tied low, so that a used spare is scanned and balanced.
+* The change used 39 spare gates and 4 spare flops at the top and changed M1 to M6 only. The layers of
+  the base above M6 (the crossing wires, clock trunks and supply) and every base cell are as they were.
+* The 1.1 GHz grade (``build/handoff_1100``) does not carry ``COUNTER_HOLD``: offset 0x008 reads 0 there
+  and ignores writes, and the counters always count.
+
+A later change in metal only starts from the routed top of the change before it, which must equal its
+committed digests, and maps its logic onto the spare groups that remain
+(``build/l1d_metal/map/hold_eco_report.txt`` lists the spares used and left). Each new gate and flop
+is a spare of that function, wired by connections only, and only the change's nets are routed, with
+every other net held and M6 the top routing layer. The spare flops are on ``clk_core``, except for one
+of each group beside the AHB slave, which is on ``clk_fabric``.
 
 
 Hand-off files
