@@ -622,3 +622,75 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - -
      - -
      - the routed ECO's slew aim at 180 ps: electrical and slack pass; the release layout
+   * - l1d_slice_base
+     - h1
+     - sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,074
+     - a flop in every spare group: sign-off could not read the netlist, each tie cell named as its net
+   * - l1d_base
+     - h2
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - two spare flops side by side one site apart failed the padding check; two sites between cells
+   * - l1d_base
+     - h3
+     - sign-off
+     - +37.4 (sign-off)
+     - 0
+     - +8.7
+     - -
+     - 0
+     - 9,237
+     - every check passed; block cells 40.40 mW over the 40.33 mW bar, the slice's tree 0.045 mW up
+   * - l1d_slice_base
+     - h4
+     - sign-off (power)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - a scratch slice without spare flops: 3.419 mW, so the flops cost 0.024 mW a slice
+   * - l1d_base
+     - h5
+     - sign-off
+     - +35.7 (sign-off)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 9,259
+     - a spare flop in every third slice group: every check passed at both levels, block 40.26 mW; the
+       base as released
+   * - l1d_metal
+     - h6
+     - sign-off
+     - +36.5 (sign-off)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 9,259
+     - the metal change: frozen, equivalence and timing passed, and the bench-based checks failed on
+       release 1.3's bench, which took 0x008 as unmapped
+   * - l1d_metal
+     - h7
+     - sign-off
+     - +36.5 (sign-off)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 9,259
+     - with release 1.5's bench: every check passed; the change as released
