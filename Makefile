@@ -88,10 +88,10 @@ top-%:
 	$(MAKE) -f tools/top.mk $*
 
 # the 1.1 GHz grade's levels, on release 1.3's patched sources
-slice_1100-%: eco-source
+slice_1100-%: ports-1100-source
 	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_1100 $*
 
-top_1100-%: eco-source
+top_1100-%: ports-1100-source
 	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_1100 $*
 
 slice: slice-place
@@ -181,28 +181,23 @@ ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorp
 # command on each level and the project's own checks; a slice is run whole before its top, whose levels
 # check reads it. every stage follows the content of its inputs, so a second call lays out nothing.
 signoff-layout:
-	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice handoff
-	$(MAKE) -f tools/top.mk final
-	$(MAKE) eco
-	$(MAKE) grade
-	$(MAKE) base
-	$(MAKE) metal
+	$(MAKE) -j2 base grade
 
 # release 1.5: the base with spare cells, slice and top, laid out at eight threads, and the metal-only
 # change on the base's routed top
 .PHONY: base metal
-base: eco-source
-	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_base THREADS=8 handoff
-	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_base THREADS=8 handoff
+base: ports-source
+	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_base THREADS=7 handoff
+	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_base THREADS=7 handoff
 
 metal: base hold-source
 	$(MAKE) -f tools/hold.mk final
 
 # the 1.1 GHz speed grade: release 1.3's function at 909 ps in release 1.2's floorplan
 .PHONY: grade
-grade: eco-source
-	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_1100 handoff
-	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_1100 handoff
+grade: ports-1100-source
+	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_1100 THREADS=7 handoff
+	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_1100 THREADS=7 handoff
 
 # the rebuilt released layouts against the committed digests of their releases: release 1.2's slice and
 # release 1.3's ECO top, and release 1.4's grade. the fault run plants one comment line in a copy of
@@ -437,3 +432,25 @@ hold-source:
 	done
 	rsync -rc --delete build/hold/patching/ $(HOLD_SOURCE)/
 	rm -rf build/hold/patching
+
+# release 1.6: the mend of the two port faults (eco/ports/) on each product's function, written like
+# eco-source. build/ports/source holds the 1.0 GHz product's (the patches of eco/ and eco/hold/, then
+# those of eco/ports/), build/ports_1100/source the 1.1 GHz grade's (eco/, then eco/ports/). the patches
+# of eco/ports/ come in the order rtl, model, bench and any others sorted by name.
+PORTS_FIRST = $(wildcard eco/ports/rtl.patch eco/ports/model.patch eco/ports/bench.patch)
+PORTS_PATCHES = $(PORTS_FIRST) $(sort $(filter-out $(PORTS_FIRST),$(wildcard eco/ports/*.patch)))
+.PHONY: ports-source ports-1100-source patched-source
+ports-source:
+	$(MAKE) --no-print-directory patched-source PATCHED=build/ports PATCH_LIST="$(ECO_PATCHES) $(HOLD_PATCHES) $(PORTS_PATCHES)"
+
+ports-1100-source:
+	$(MAKE) --no-print-directory patched-source PATCHED=build/ports_1100 PATCH_LIST="$(ECO_PATCHES) $(PORTS_PATCHES)"
+
+patched-source:
+	rm -rf $(PATCHED)/patching && mkdir -p $(PATCHED)/patching $(PATCHED)/source
+	cp -r rtl model tb tests $(PATCHED)/patching/
+	for patch in $(PATCH_LIST); do \
+	  patch -d $(PATCHED)/patching -p0 --no-backup-if-mismatch -s -F0 < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(PATCHED)/patching/ $(PATCHED)/source/
+	rm -rf $(PATCHED)/patching

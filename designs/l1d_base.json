@@ -1,32 +1,32 @@
 {
   "top": "l1d",
   "files": [
-    "build/eco/source/rtl/l1d_pkg.sv",
-    "build/eco/source/rtl/l1d_clock_gate.sv",
-    "build/eco/source/rtl/l1d_sync.sv",
-    "build/eco/source/rtl/l1d_tag_ram.sv",
-    "build/eco/source/rtl/l1d_data_ram.sv",
-    "build/eco/source/rtl/l1d_slice_in.sv",
-    "build/eco/source/rtl/l1d_tag_stage.sv",
-    "build/eco/source/rtl/l1d_data_stage.sv",
-    "build/eco/source/rtl/l1d_miss_queue.sv",
-    "build/eco/source/rtl/l1d_store_queue.sv",
-    "build/eco/source/rtl/l1d_fill_ctrl.sv",
-    "build/eco/source/rtl/l1d_sweep.sv",
-    "build/eco/source/rtl/l1d_replace.sv",
-    "build/eco/source/rtl/l1d_macro_arb.sv",
-    "build/eco/source/rtl/l1d_slice.sv",
-    "build/eco/source/rtl/l1d_spine_select.sv",
-    "build/eco/source/rtl/l1d_arbiter.sv",
-    "build/eco/source/rtl/l1d_lsu_port.sv",
-    "build/eco/source/rtl/l1d_req_xbar.sv",
-    "build/eco/source/rtl/l1d_epoch_mgr.sv",
-    "build/eco/source/rtl/l1d_rsp_xbar.sv",
-    "build/eco/source/rtl/l1d_l2_arb.sv",
-    "build/eco/source/rtl/l1d_fill_router.sv",
-    "build/eco/source/rtl/l1d_ahb_regs.sv",
-    "build/eco/source/rtl/l1d_perf_counters.sv",
-    "build/eco/source/rtl/l1d.sv"
+    "build/ports/source/rtl/l1d_pkg.sv",
+    "build/ports/source/rtl/l1d_clock_gate.sv",
+    "build/ports/source/rtl/l1d_sync.sv",
+    "build/ports/source/rtl/l1d_tag_ram.sv",
+    "build/ports/source/rtl/l1d_data_ram.sv",
+    "build/ports/source/rtl/l1d_slice_in.sv",
+    "build/ports/source/rtl/l1d_tag_stage.sv",
+    "build/ports/source/rtl/l1d_data_stage.sv",
+    "build/ports/source/rtl/l1d_miss_queue.sv",
+    "build/ports/source/rtl/l1d_store_queue.sv",
+    "build/ports/source/rtl/l1d_fill_ctrl.sv",
+    "build/ports/source/rtl/l1d_sweep.sv",
+    "build/ports/source/rtl/l1d_replace.sv",
+    "build/ports/source/rtl/l1d_macro_arb.sv",
+    "build/ports/source/rtl/l1d_slice.sv",
+    "build/ports/source/rtl/l1d_spine_select.sv",
+    "build/ports/source/rtl/l1d_arbiter.sv",
+    "build/ports/source/rtl/l1d_lsu_port.sv",
+    "build/ports/source/rtl/l1d_req_xbar.sv",
+    "build/ports/source/rtl/l1d_epoch_mgr.sv",
+    "build/ports/source/rtl/l1d_rsp_xbar.sv",
+    "build/ports/source/rtl/l1d_l2_arb.sv",
+    "build/ports/source/rtl/l1d_fill_router.sv",
+    "build/ports/source/rtl/l1d_ahb_regs.sv",
+    "build/ports/source/rtl/l1d_perf_counters.sv",
+    "build/ports/source/rtl/l1d.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,16 +56,16 @@
   "bench": {
     "top": "l1d_tb",
     "files": [
-      "build/eco/source/model/l1d_ref.sv",
-      "build/eco/source/tb/l1d_bench_pkg.sv",
-      "build/eco/source/tb/l1d_lsu_driver.sv",
-      "build/eco/source/tb/l1d_l2_model.sv",
-      "build/eco/source/tb/l1d_scoreboard.sv",
-      "build/eco/source/tb/l1d_tb.sv"
+      "build/ports/source/model/l1d_ref.sv",
+      "build/ports/source/tb/l1d_bench_pkg.sv",
+      "build/ports/source/tb/l1d_lsu_driver.sv",
+      "build/ports/source/tb/l1d_l2_model.sv",
+      "build/ports/source/tb/l1d_scoreboard.sv",
+      "build/ports/source/tb/l1d_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/source/tests/cases"
+      "build/ports/source/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -77,15 +77,16 @@
       "+test=fill_race",
       "+test=ahb",
       "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=reset_fabric,reset_both",
       "+test=parity",
-      "+test=cases"
+      "+test=cases",
+      "+test=hold_traffic,hold_reads,hold_bounds,hold_back_to_back,hold_resets,hold_others,unmapped",
+      "+test=reset_ready,sweep_latency"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/l1d_ref.sv",
+  "model": "build/ports/source/model/l1d_ref.sv",
   "macros": [
     "l1d_slice",
     "fakeram_32x46",

@@ -1,21 +1,21 @@
 {
   "top": "l1d_slice",
   "files": [
-    "build/eco/source/rtl/l1d_pkg.sv",
-    "build/eco/source/rtl/l1d_clock_gate.sv",
-    "build/eco/source/rtl/l1d_sync.sv",
-    "build/eco/source/rtl/l1d_tag_ram.sv",
-    "build/eco/source/rtl/l1d_data_ram.sv",
-    "build/eco/source/rtl/l1d_slice_in.sv",
-    "build/eco/source/rtl/l1d_tag_stage.sv",
-    "build/eco/source/rtl/l1d_data_stage.sv",
-    "build/eco/source/rtl/l1d_miss_queue.sv",
-    "build/eco/source/rtl/l1d_store_queue.sv",
-    "build/eco/source/rtl/l1d_fill_ctrl.sv",
-    "build/eco/source/rtl/l1d_sweep.sv",
-    "build/eco/source/rtl/l1d_replace.sv",
-    "build/eco/source/rtl/l1d_macro_arb.sv",
-    "build/eco/source/rtl/l1d_slice.sv"
+    "build/ports_1100/source/rtl/l1d_pkg.sv",
+    "build/ports_1100/source/rtl/l1d_clock_gate.sv",
+    "build/ports_1100/source/rtl/l1d_sync.sv",
+    "build/ports_1100/source/rtl/l1d_tag_ram.sv",
+    "build/ports_1100/source/rtl/l1d_data_ram.sv",
+    "build/ports_1100/source/rtl/l1d_slice_in.sv",
+    "build/ports_1100/source/rtl/l1d_tag_stage.sv",
+    "build/ports_1100/source/rtl/l1d_data_stage.sv",
+    "build/ports_1100/source/rtl/l1d_miss_queue.sv",
+    "build/ports_1100/source/rtl/l1d_store_queue.sv",
+    "build/ports_1100/source/rtl/l1d_fill_ctrl.sv",
+    "build/ports_1100/source/rtl/l1d_sweep.sv",
+    "build/ports_1100/source/rtl/l1d_replace.sv",
+    "build/ports_1100/source/rtl/l1d_macro_arb.sv",
+    "build/ports_1100/source/rtl/l1d_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,27 +33,27 @@
   "bench": {
     "top": "l1d_tb",
     "files": [
-      "build/eco/source/rtl/l1d_spine_select.sv",
-      "build/eco/source/rtl/l1d_arbiter.sv",
-      "build/eco/source/rtl/l1d_lsu_port.sv",
-      "build/eco/source/rtl/l1d_req_xbar.sv",
-      "build/eco/source/rtl/l1d_epoch_mgr.sv",
-      "build/eco/source/rtl/l1d_rsp_xbar.sv",
-      "build/eco/source/rtl/l1d_l2_arb.sv",
-      "build/eco/source/rtl/l1d_fill_router.sv",
-      "build/eco/source/rtl/l1d_ahb_regs.sv",
-      "build/eco/source/rtl/l1d_perf_counters.sv",
-      "build/eco/source/rtl/l1d.sv",
-      "build/eco/source/model/l1d_ref.sv",
-      "build/eco/source/tb/l1d_bench_pkg.sv",
-      "build/eco/source/tb/l1d_lsu_driver.sv",
-      "build/eco/source/tb/l1d_l2_model.sv",
-      "build/eco/source/tb/l1d_scoreboard.sv",
-      "build/eco/source/tb/l1d_tb.sv"
+      "build/ports_1100/source/rtl/l1d_spine_select.sv",
+      "build/ports_1100/source/rtl/l1d_arbiter.sv",
+      "build/ports_1100/source/rtl/l1d_lsu_port.sv",
+      "build/ports_1100/source/rtl/l1d_req_xbar.sv",
+      "build/ports_1100/source/rtl/l1d_epoch_mgr.sv",
+      "build/ports_1100/source/rtl/l1d_rsp_xbar.sv",
+      "build/ports_1100/source/rtl/l1d_l2_arb.sv",
+      "build/ports_1100/source/rtl/l1d_fill_router.sv",
+      "build/ports_1100/source/rtl/l1d_ahb_regs.sv",
+      "build/ports_1100/source/rtl/l1d_perf_counters.sv",
+      "build/ports_1100/source/rtl/l1d.sv",
+      "build/ports_1100/source/model/l1d_ref.sv",
+      "build/ports_1100/source/tb/l1d_bench_pkg.sv",
+      "build/ports_1100/source/tb/l1d_lsu_driver.sv",
+      "build/ports_1100/source/tb/l1d_l2_model.sv",
+      "build/ports_1100/source/tb/l1d_scoreboard.sv",
+      "build/ports_1100/source/tb/l1d_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/source/tests/cases"
+      "build/ports_1100/source/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -68,13 +68,14 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=parity",
-      "+test=cases"
+      "+test=cases",
+      "+test=reset_ready,sweep_latency"
     ],
     "instance": "dut.u_slice_0",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/l1d_ref.sv",
+  "model": "build/ports_1100/source/model/l1d_ref.sv",
   "macros": [
     "fakeram_32x46",
     "fakeram_256x128"

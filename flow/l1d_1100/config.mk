@@ -1,9 +1,11 @@
-# the 1.1 GHz speed grade of the top: release 1.3's function, closed at 909 ps in the 1.0 GHz die,
-# floorplan, pin edges and layers, which the 1.0 GHz configuration gives. only what differs is set here.
+# the 1.1 GHz speed grade of the top: release 1.3's function with the port faults' mend, closed at 909 ps in
+# the 1.0 GHz die, floorplan, pin edges and layers, which the 1.0 GHz configuration gives. only what
+# differs is set here.
 include $(dir $(lastword $(MAKEFILE_LIST)))../l1d/config.mk
 
-# sources: the released RTL with release 1.3's patches, which make eco-source writes under build/eco
-GRADE_RTL = $(L1D_ROOT)/build/eco/source/rtl
+# sources: the released RTL with the patches of eco/ and eco/ports/, which make ports-1100-source writes
+# under build/ports_1100
+GRADE_RTL = $(L1D_ROOT)/build/ports_1100/source/rtl
 export VERILOG_FILES = $(GRADE_RTL)/l1d_pkg.sv $(filter-out %/l1d_pkg.sv,$(sort $(wildcard $(GRADE_RTL)/*.sv)))
 export SDC_FILE = $(L1D_ROOT)/constraints/l1d_1100_func.sdc
 export L1D_FUNC_SDC = $(SDC_FILE)

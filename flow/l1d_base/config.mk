@@ -1,10 +1,11 @@
-# the 1.0 GHz product's base with spare cells: release 1.3's function laid out afresh in release 1.2's
-# die, floorplan, pin edges, layers and rules, which the 1.0 GHz configuration gives. only what differs
-# is set here.
+# the 1.0 GHz product's top, with spare cells: the function of releases 1.3 and 1.5 with the port
+# faults' mend, laid out in release 1.2's die, floorplan, pin edges, layers and rules, which the 1.0 GHz
+# configuration gives. only what differs is set here.
 include $(dir $(lastword $(MAKEFILE_LIST)))../l1d/config.mk
 
-# sources: the released RTL with release 1.3's patches, which make eco-source writes under build/eco
-BASE_RTL = $(L1D_ROOT)/build/eco/source/rtl
+# sources: the released RTL with the patches of eco/, eco/hold/ and eco/ports/, which make ports-source
+# writes under build/ports
+BASE_RTL = $(L1D_ROOT)/build/ports/source/rtl
 export VERILOG_FILES = $(BASE_RTL)/l1d_pkg.sv $(filter-out %/l1d_pkg.sv,$(sort $(wildcard $(BASE_RTL)/*.sv)))
 
 # the base's slice

@@ -1,7 +1,11 @@
-# the slice of the 1.0 GHz product's base with spare cells: release 1.2's slice, from the same RTL, laid
-# out afresh in the same outline, floorplan, pins, layers and rules, which the slice's configuration
+# the slice of the 1.0 GHz product, with spare cells: release 1.2's slice with the port faults' mend,
+# laid out in the same outline, floorplan, pins, layers and rules, which the slice's configuration
 # gives. only what differs is set here.
 include $(dir $(lastword $(MAKEFILE_LIST)))../l1d_slice/config.mk
+
+# sources: the released RTL with the patches of eco/, eco/hold/ and eco/ports/, which make ports-source
+# writes under build/ports
+export VERILOG_FILES = $(foreach unit,$(SLICE_UNITS),$(SLICE_ROOT)/build/ports/source/rtl/l1d_$(unit).sv)
 
 # spare cells, created after the first global placement and ahead of the scan stitching
 # (Trentonite-L1D specification, section Spare cells): twelve groups on a 30 x 22 um grid over the
