@@ -314,7 +314,8 @@ any other cycle, so the LSU need not hold a refused request. ``lsu_req_ready``
 is driven from a register and gives the "not full" of the lane's two-entry
 queue. It does not depend on ``lsu_req_valid`` in the same cycle. It is also 0
 on all lanes during a core reset, during the tag clear after it, and while an
-acquire waits at an epoch wrap for an unfinished sweep.
+acquire waits at an epoch wrap for an unfinished sweep. The LSU need not share
+``rst_core_n``, because ``lsu_req_ready`` alone decides what is taken.
 
 .. list-table::
    :header-rows: 1
@@ -392,9 +393,9 @@ The L2 performs the requests that it accepts in the order in which it accepts
 them. A line read returns the line as the L2 holds it when the read is
 performed. Other compute units may write the L2 at any time.
 
-A slice has at most eight line reads outstanding, one for each miss entry, so
-at most 64 IDs are in use. An ID is used again only after the four beats of
-its line have been accepted.
+A slice has at most seven line reads outstanding, each with the ID of its miss
+entry, so at most 56 of the 64 IDs are in use at once. An ID is used again
+only after the four beats of its line have been accepted.
 
 Fill return
 -----------
@@ -412,9 +413,10 @@ bytes [32k+31:32k], with word 2k in ``l2_fill_data[127:0]`` and word 2k+1 in
 cycle. The L2 must hold a beat until it is accepted, and it must not send a
 beat for an ID that has no outstanding line read.
 
-The L2 neighbour shares ``rst_core_n``. A transfer outstanding on either
-channel when the core reset is asserted is abandoned by both sides, and no
-beat is returned for a line read that was accepted before the reset.
+The L2 neighbour shares ``rst_core_n``. From the fall of ``rst_core_n`` until
+the core reset ends, the L2 takes no request and presents no beat. A transfer
+outstanding on either channel at the fall is abandoned, and no beat is
+returned for a line read that was accepted before the reset.
 
 
 AHB-Lite slave
@@ -455,14 +457,16 @@ the data phase.
 The ERROR response takes two cycles. In the first ``ahb_hreadyout`` is 0 and
 ``ahb_hresp`` is 1, and in the second both are 1. ``ahb_hrdata`` is
 don't-care with an ERROR. At 1.0 GHz and 250 MHz a lone ``STATUS`` or
-``WRAP_STALL`` read takes 4 wait states and a counter read 5, and one issued
-right behind another core-register read can take one more. The count depends
-on the phase of the two clocks, so the testbench must wait for
-``ahb_hreadyout`` rather than count cycles.
+``WRAP_STALL`` read takes 4 wait states and a counter read 5, or 6 when the
+edges of the two clocks nearly coincide. One issued right behind another
+core-register read can take one more. The count depends on the phase of the
+two clocks, so the testbench must wait for ``ahb_hreadyout`` rather than count
+cycles.
 
-While ``rst_fabric_n`` is low the slave drives ``ahb_hreadyout`` 1,
-``ahb_hresp`` 0 and ``ahb_hrdata`` 0, and it takes no transfer. Its master
-shares the fabric reset, so the bus is idle then.
+From the 3rd ``clk_fabric`` edge after ``rst_fabric_n`` falls until the slave
+takes a transfer after the reset, it drives ``ahb_hreadyout`` 1, ``ahb_hresp``
+0 and ``ahb_hrdata`` 0. It takes no transfer while ``rst_fabric_n`` is low. Its
+master shares the fabric reset, so the bus is idle then.
 
 Register map
 ------------
@@ -744,10 +748,10 @@ with the other.
        slices have given their request credits. Core-register reads end with
        ERROR until the tag clear is done.
    * - fabric alone
-     - The AHB slave, ``CTRL`` and ``COUNTER_HOLD`` reset. The slave
-       drives ``ahb_hreadyout`` 1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0 and
-       takes no transfer. The core half of a pending read handshake is
-       cleared. Core traffic goes on.
+     - The AHB slave, ``CTRL`` and ``COUNTER_HOLD`` reset at the edge given
+       below. From then the slave drives its outputs as given in section
+       Transfers, and it takes no transfer. The core half of a pending read
+       handshake is cleared. Core traffic goes on.
      - ``ENABLE`` is 1 and reaches the slices through the synchronizer.
        ``HOLD`` is 0, and the counters count again as given in section
        Counter hold. The slave takes transfers again as given below.
@@ -779,8 +783,9 @@ the first rising edge after it being edge 1.
    * - ``rst_fabric_n`` falls
      - The ``clk_fabric`` registers reset at the 3rd ``clk_fabric`` edge.
    * - ``rst_fabric_n`` rises
-     - Transfers sampled at the first two ``clk_fabric`` edges are ignored.
-       The slave takes each transfer sampled at the 3rd edge or later.
+     - The master must not start a transfer at the first two ``clk_fabric``
+       edges after the rise. It shares the fabric reset. The slave takes each
+       transfer sampled at the 3rd edge or later.
 
 Each reset must be held low for at least 20 ns, which is 20 ``clk_core``
 cycles and 5 ``clk_fabric`` cycles. A pulse of that length is seen low at no
@@ -825,7 +830,7 @@ The outcomes below follow from these rules.
    writes to the byte.
 4. A load granted after an acquire returns, for each byte, the L2's value at
    some time after the acquire's grant, or the value of a store of this cache
-   granted before the load.
+   granted after the acquire and before the load.
 5. Without an acquire, a load may return a value older than the L2's present
    value, because the cache does not see other compute units' writes.
 6. After a release is granted, no request on any lane is granted until every
@@ -883,8 +888,8 @@ Order table
      - All matching ways are invalidated, nothing is merged, and the store
        goes to the L2.
    * - full miss queue
-     - The slice's next request waits before the tag stage, hits included,
-       until an entry frees. Requests behind it in the slice wait with it.
+     - It cannot occur, because the six response credits of a slice keep at
+       most seven entries in use.
    * - full store queue with ``l2_req_ready`` low
      - The store waits before the tag stage, and requests behind it in the
        slice wait with it. Other slices go on.
@@ -894,8 +899,8 @@ Order table
      - It may hit a line of the old epoch or of the new one, or miss.
    * - load granted after an acquire
      - It returns, for each byte, the L2's value at some time after the
-       acquire's grant, or the value of a store of this cache granted before
-       the load.
+       acquire's grant, or the value of a store of this cache granted after
+       the acquire and before the load.
    * - acquire and release in one cycle
      - Both may be granted in one cycle, and their order is free because the
        outcomes agree.
@@ -939,7 +944,9 @@ Order table
      - Each load is handled wholly as enabled or as disabled, and its data is
        correct either way. The new ``ENABLE`` acts in all slices within 8
        ``clk_core`` cycles of the ``clk_fabric`` edge that ends the write's
-       data phase.
+       data phase. With edges counted from that edge as in section Counter
+       hold, a load accepted at edge 7 or later is handled with the new value,
+       and a load written back at edge 0 or before with the old.
    * - core reset with requests in flight
      - Loads in flight get no writeback, stores not yet accepted on the L2
        port are lost, and transfers on the L2 port are abandoned.
