@@ -312,8 +312,9 @@ A request is accepted on lane p at a rising ``clk_core`` edge at which
 ``lsu_req_valid[p]`` and ``lsu_req_ready[p]`` are both 1. Nothing is taken in
 any other cycle, so the LSU need not hold a refused request. ``lsu_req_ready``
 is driven from a register and gives the "not full" of the lane's two-entry
-queue. It does not depend on ``lsu_req_valid`` in the same cycle. It is also 0
-on all lanes during a core reset, during the tag clear after it, and while an
+queue. It does not depend on ``lsu_req_valid`` in the same cycle. A sample
+sees it 0 on all lanes from the 4th ``clk_core`` edge after ``rst_core_n``
+falls until it rises after the tag clear (section Resets), and while an
 acquire waits at an epoch wrap for an unfinished sweep. The LSU need not share
 ``rst_core_n``, because ``lsu_req_ready`` alone decides what is taken.
 
@@ -739,7 +740,7 @@ with the other.
        crossbars, the slices with their miss and store queues, the counters
        and the epoch (to 0).
        ``lsu_req_ready``, ``wb_valid``, ``l2_req_valid`` and
-       ``l2_fill_ready`` are 0 from the edge given below. Loads in flight
+       ``l2_fill_ready`` are 0 from the edges given below. Loads in flight
        get no writeback, and stores not yet accepted on the L2 port are
        lost. Core-register reads end with
        ERROR. ``CTRL`` and ``COUNTER_HOLD`` keep their values.
@@ -772,14 +773,18 @@ the first rising edge after it being edge 1.
    * - Pin change
      - Effect at the ports
    * - ``rst_core_n`` falls
-     - ``lsu_req_ready``, ``wb_valid``, ``l2_req_valid`` and
-       ``l2_fill_ready`` take their reset value at the 4th ``clk_core`` edge.
-       A sample at that edge still sees the old value.
+     - ``lsu_req_ready`` and ``l2_fill_ready`` take their reset value at the
+       3rd ``clk_core`` edge, and ``wb_valid`` and ``l2_req_valid`` at the
+       4th. A sample at the edge at which an output takes its reset value
+       still sees the old value, so a request or a beat can still be taken at
+       the 3rd edge, and none is taken at the 4th or later while the core
+       reset lasts.
    * - ``rst_core_n`` rises
      - The tag clear runs, then the slices give their credits.
        ``lsu_req_ready`` is 1 after the 45th ``clk_core`` edge, or the 46th
        when the rise comes too close to an edge to be sampled at it, so the
-       first request can be accepted one edge later.
+       first request can be accepted one edge later. ``l2_fill_ready`` is 0 up
+       to and including the 4th edge and can be 1 from the 5th.
    * - ``rst_fabric_n`` falls
      - The ``clk_fabric`` registers reset at the 3rd ``clk_fabric`` edge.
    * - ``rst_fabric_n`` rises
