@@ -77,11 +77,10 @@
       "+test=fill_race",
       "+test=ahb",
       "+test=reset_core",
-      "+test=reset_fabric,reset_both",
+      "+test=reset_fabric,reset_both,reset_ready,sweep_latency",
       "+test=parity",
       "+test=cases",
-      "+test=hold_traffic,hold_reads,hold_bounds,hold_back_to_back,hold_resets,hold_others,unmapped",
-      "+test=reset_ready,sweep_latency"
+      "+test=hold_traffic,hold_reads,hold_bounds,hold_back_to_back,hold_resets,hold_others,unmapped"
     ],
     "timescale": "1ns/1ps"
   },

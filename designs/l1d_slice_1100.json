@@ -65,11 +65,9 @@
       "+test=fill_race",
       "+test=ahb",
       "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=reset_fabric,reset_both,reset_ready,sweep_latency",
       "+test=parity",
-      "+test=cases",
-      "+test=reset_ready,sweep_latency"
+      "+test=cases"
     ],
     "instance": "dut.u_slice_0",
     "timescale": "1ns/1ps"

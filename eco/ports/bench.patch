@@ -54,7 +54,7 @@
          if (message != "")
 --- tb/l1d_tb.sv
 +++ tb/l1d_tb.sv
-@@ -2928,6 +2928,285 @@
+@@ -2928,6 +2928,302 @@
      check_totals();
    endtask
  
@@ -299,29 +299,46 @@
 +    check_totals();
 +  endtask
 +
-+  // a list of these tests alone runs here and ends the run, because the two products' benches take other
-+  // lists in different ways
++  // a list that holds one of these tests runs here and ends the run, since only the 1.0 GHz product's bench
++  // takes lists of its own. the other names in it must be tests that both products' benches have.
 +  task automatic run_port_list();
 +    string names [$];
 +    int from;
++    bit listed;
 +    from = 0;
++    listed = 0;
 +    for (int i = 0; i <= test_name.len(); i++)
 +      if (i == test_name.len() || test_name[i] == ",") begin
 +        names.push_back(test_name.substr(from, i - 1));
 +        from = i + 1;
 +      end
 +    foreach (names[i])
-+      if (names[i] != "reset_ready" && names[i] != "sweep_latency")
-+        return;
++      if (names[i] == "reset_ready" || names[i] == "sweep_latency")
++        listed = 1;
++    if (!listed)
++      return;
 +
 +    foreach (names[i]) begin
 +      if (i > 0)
 +        $display("test %s from core cycle %0d", names[i], cycle);
 +      watchdog_cycles = cycle + 40000;
-+      if (names[i] == "reset_ready")
-+        run_reset_ready();
-+      else
-+        run_sweep_latency();
++      case (names[i])
++        "workload": run_workload();
++        "miss": run_miss();
++        "store": run_store();
++        "order": run_order();
++        "epoch": run_epoch();
++        "fill_race": run_fill_race();
++        "ahb": run_ahb();
++        "reset_core": run_reset_core();
++        "reset_fabric": run_reset_fabric();
++        "reset_both": run_reset_both();
++        "parity": run_parity();
++        "cases": run_cases();
++        "reset_ready": run_reset_ready();
++        "sweep_latency": run_sweep_latency();
++        default: fail($sformatf("unknown run %s", names[i]));
++      endcase
 +    end
 +    step(10);
 +    $display("run %s ended at core cycle %0d: %0d loads, %0d writebacks, %0d line reads, %0d L2 stores",
@@ -340,7 +357,7 @@
    // main sequence
    initial begin
      $display("run %s, seed %0d, clk_core %0.3f ns, clk_fabric %0.3f ns", test_name, seed, period_ns, 4.0 * period_ns);
-@@ -2937,3 +3216,4 @@
+@@ -2937,3 +3233,4 @@
 -    step(2);
 -    rst_core_n = 1'b1;
 -    wait_ready();
