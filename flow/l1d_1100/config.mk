@@ -38,3 +38,8 @@ export TOP_PIN_TABLE = $(L1D_ROOT)/flow/l1d_1100/pins.txt
 # north slice row at 325 ps where the router read 191 ps, among the parallel l2 wires on m7, so the
 # 1.0 GHz product's 270 ps, which allowed for 15%, would leave it over the 320 ps limit
 export ECO_SLEW_PS = 180
+
+# the strips beside the slice rows that are closed below M7 reach 1 um over the slices, so that the gcells
+# across each slice edge are closed too. in the product's first layout of release 1.6 one l2_fill_data
+# wire ran the north row on M5 in the edge of a channel, and its far end read 300 ps of slew at sign-off
+export ROW_CLOSE_MARGIN = 1.0

@@ -36,3 +36,8 @@ export SPARE_NEAR = u_ahb_regs.* ahb 3 clk_fabric,clk_core u_perf_counters.* cnt
 # 187 um M7 run between two l2 wires over the north slice row read 191 ps of slew in the flow and 325 ps
 # at sign-off (runs/spare_base.rst, section Extraction of long wires)
 export ROUTED_PARASITICS_TCL = $(L1D_SCRIPTS)/routed_parasitics.tcl
+
+# the strips beside the slice rows that are closed below M7 reach 1 um over the slices, so that the gcells
+# across each slice edge are closed too. in the product's first layout of release 1.6 one l2_fill_data
+# wire ran the north row on M5 in the edge of a channel, and its far end read 300 ps of slew at sign-off
+export ROW_CLOSE_MARGIN = 1.0

@@ -71,6 +71,7 @@ export SCAN_CHAIN_ENDS = u_miss.entry_valid* u_miss.slot_valid* u_miss.miss_free
   u_store.order_count* u_store.reserved* u_store.store_write_ptr* u_tag.rsp_credits* u_tag.tag_valid* \
   u_sweep.* u_arb.clear_set* u_replace.tree* epoch*
 export PRE_GLOBAL_PLACE_TCL = $(SLICE_HOOKS)/cell_padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_HOOKS)/slice_port_buffers.tcl
 export PRE_RESIZE_TCL = $(SLICE_HOOKS)/cell_padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_HOOKS)/cell_padding.tcl
 

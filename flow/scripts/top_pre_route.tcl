@@ -37,6 +37,10 @@ foreach inst [$block getInsts] {
   }
 }
 set open_end [expr {round(2.0 * $dbu)}]
+# each strip may reach this far over the slices beside it, whose obstructions close those layers anyway,
+# so that a gcell across a slice's edge is closed too. with no margin a crossing ran the whole row on M5
+# in the 0.16 um of the channel that such a gcell holds.
+set row_margin [expr {[info exists ::env(ROW_CLOSE_MARGIN)] ? $::env(ROW_CLOSE_MARGIN) : 0.0}]
 set closed 0
 foreach row_low [array names row_boxes] {
   set boxes [lsort -integer -index 0 $row_boxes($row_low)]
@@ -49,9 +53,10 @@ foreach row_low [array names row_boxes] {
   set high [expr {([lindex $boxes 0 2] - $open_end) / double($dbu)}]
   foreach {left right} $edges {
     if {$right <= $left} continue
+    set strip_left [expr {max([$die xMin] / double($dbu), $left / double($dbu) - $row_margin)}]
+    set strip_right [expr {min([$die xMax] / double($dbu), $right / double($dbu) + $row_margin)}]
     foreach layer {M2 M3 M4 M5 M6} {
-      set_global_routing_region_adjustment [list [expr {$left / double($dbu)}] $low [expr {$right / double($dbu)}] $high] \
-        -layer $layer -adjustment 1.0
+      set_global_routing_region_adjustment [list $strip_left $low $strip_right $high] -layer $layer -adjustment 1.0
     }
     incr closed
   }
