@@ -2,14 +2,13 @@ SHELL := /bin/bash
 SIGNOFF := signoff
 LEVELS := l1d_slice l1d
 
-# the released top: release 1.5's metal-only change on the base's routed top
-RELEASE_TOP = build/l1d_metal
-RELEASE_SIGNOFF = build/signoff/l1d_metal.full
+# the released top of the 1.0 GHz product, with spare cells
+RELEASE_TOP = build/l1d_base
+RELEASE_SIGNOFF = build/signoff/l1d_base.full
 
-# the product that the own checks and the hand-off take: PRODUCT=1000, the 1.0 GHz product (the base's
-# slice under release 1.5's metal-only change of the base's top), or PRODUCT=1100, the 1.1 GHz speed
-# grade. TOP_BUILD and TOP_SIGNOFF name another top to judge beside the product's slice, as the base's
-# own checks do.
+# the product that the own checks and the hand-off take: PRODUCT=1000, the 1.0 GHz product with spare
+# cells, or PRODUCT=1100, the 1.1 GHz speed grade. TOP_BUILD and TOP_SIGNOFF name another top to judge
+# beside the product's slice.
 PRODUCT ?= 1000
 ifeq ($(PRODUCT),1100)
 SLICE_LEVEL = l1d_slice_1100
@@ -22,7 +21,7 @@ PRODUCT_SIGNOFF = build/signoff/l1d_1100.full
 PRODUCT_WORK = _1100
 else ifeq ($(PRODUCT),1000)
 SLICE_LEVEL = l1d_slice_base
-TOP_LEVEL = l1d_metal
+TOP_LEVEL = l1d_base
 PRODUCT_BUILD = $(RELEASE_TOP)
 SLICE_FUNC_SDC = constraints/l1d_slice_func.sdc
 TOP_FUNC_SDC = constraints/l1d_func.sdc
@@ -59,23 +58,31 @@ include model/murphi/model.mk
 include checks/checks.mk
 include tests/scan/scan.mk
 
-# bench of each level, coverage and mutants over the whole RTL, and the same for release 1.5's patched
-# copy, which holds release 1.3's patches and tests with its own. release 1.3's copy alone keeps its
-# targets, which the sign-off of l1d_eco runs whole, and is left out of CI to hold CI near 20 minutes.
-bench: $(LEVELS:%=bench-%) bench-l1d_metal
+# the bench of both products' tops, on their patched copies, and coverage and mutants over the whole RTL
+# of the 1.0 GHz product, whose copy holds every patch. the released RTL and the copies of releases 1.3
+# and 1.5 keep their targets, which are left out of CI to hold it near 20 minutes.
+bench: bench-l1d_base bench-l1d_1100
 
 bench-l1d_eco: eco-source
 
 bench-l1d_metal: hold-source
 
+bench-l1d_base bench-l1d_slice_base: ports-source
+
+bench-l1d_1100 bench-l1d_slice_1100: ports-1100-source
+
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
-mutants: mutants-l1d mutants-l1d_metal
+mutants: mutants-l1d_base
 
 mutants-l1d_eco: eco-source
 
 mutants-l1d_metal: hold-source
+
+mutants-l1d_base: ports-source
+
+mutants-l1d_1100: ports-1100-source
 
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage,mutants --out build/signoff/$*.mutants
@@ -163,46 +170,41 @@ congestion-map:
 	  build/l1d/flow/reports/asap7/l1d/base/congestion.rpt build/pictures/l1d_congestion.png
 	convert build/pictures/l1d_congestion.png -resize 560x doc/images/l1d_congestion.png
 
-# the 1.1 GHz grade's lock and design checks on release 1.3's patched sources
+# the lock and design checks of both products' levels on their patched sources
 .PHONY: design-grade
-design-grade: eco-source
+design-grade: ports-1100-source
 	$(SIGNOFF) run signoff/l1d_slice_1100.toml --only lock,design --out build/signoff/l1d_slice_1100.design
 	$(SIGNOFF) run signoff/l1d_1100.toml --only lock,design --out build/signoff/l1d_1100.design
 
-# the base's and the metal change's lock and design checks
 .PHONY: design-base
-design-base: eco-source hold-source
+design-base: ports-source
 	$(SIGNOFF) run signoff/l1d_slice_base.toml --only lock,design --out build/signoff/l1d_slice_base.design
 	$(SIGNOFF) run signoff/l1d_base.toml --only lock,design --out build/signoff/l1d_base.design
 
 ci: bench mutants slice-equiv early check-placed check-placed-fault check-floorplan check-floorplan-fault design-grade design-base
 
-# every level of both products from a clean checkout to GDS and hand-off views, then the sign-off
-# command on each level and the project's own checks; a slice is run whole before its top, whose levels
-# check reads it. every stage follows the content of its inputs, so a second call lays out nothing.
+# every level of both products from a clean checkout to GDS and hand-off views, the two products side by
+# side and each one's stages in turn. every stage follows the content of its inputs, so a second call
+# lays out nothing.
 signoff-layout:
 	$(MAKE) -j2 base grade
 
-# release 1.5: the base with spare cells, slice and top, laid out at eight threads, and the metal-only
-# change on the base's routed top
-.PHONY: base metal
+# the 1.0 GHz product, slice and top with spare cells
+.PHONY: base
 base: ports-source
-	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_base THREADS=7 handoff
-	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_base THREADS=7 handoff
+	$(MAKE) -j1 -f tools/tools.mk LEVEL=l1d_slice_base THREADS=7 handoff
+	$(MAKE) -j1 -f tools/top.mk TOP_LEVEL=l1d_base THREADS=7 handoff
 
-metal: base hold-source
-	$(MAKE) -f tools/hold.mk final
-
-# the 1.1 GHz speed grade: release 1.3's function at 909 ps in release 1.2's floorplan
+# the 1.1 GHz speed grade at 909 ps in release 1.2's floorplan
 .PHONY: grade
 grade: ports-1100-source
-	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice_1100 THREADS=7 handoff
-	$(MAKE) -f tools/top.mk TOP_LEVEL=l1d_1100 THREADS=7 handoff
+	$(MAKE) -j1 -f tools/tools.mk LEVEL=l1d_slice_1100 THREADS=7 handoff
+	$(MAKE) -j1 -f tools/top.mk TOP_LEVEL=l1d_1100 THREADS=7 handoff
 
-# the rebuilt released layouts against the committed digests of their releases: release 1.2's slice and
-# release 1.3's ECO top, and release 1.4's grade. the fault run plants one comment line in a copy of
-# each release's top DEF, which its check must refuse.
-RELEASE_DIGESTS = checks/release_1.3.sha256 checks/release_1.4.sha256
+# the rebuilt layouts of release 1.2's slice and release 1.3's ECO top (make eco) against the committed
+# digests of their releases. the fault run plants one comment line in a copy of each release's top DEF,
+# which its check must refuse.
+RELEASE_DIGESTS = checks/release_1.3.sha256
 .PHONY: release-digests release-digests-fault
 release-digests:
 	status=0; \
@@ -232,17 +234,21 @@ release-digests-fault:
 
 # release 1.3: the ECO on release 1.2's routed top, which must equal its committed digests
 eco: eco-source
+	$(MAKE) -f tools/tools.mk LEVEL=l1d_slice handoff
 	$(MAKE) -f tools/top.mk final
 	$(MAKE) -f tools/eco.mk final
 
 # the own checks of a product, on its released top unless CHECK_TOP_BUILD and CHECK_TOP_SIGNOFF name another
 CHECK_TOP_BUILD ?= $(PRODUCT_TOP)
 CHECK_TOP_SIGNOFF ?= $(PRODUCT_SIGNOFF)
+# the 1.0 GHz product also judges its block's cell power against its bar
+OWN_CHECKS = check-rules-l1d_slice check-rules-l1d check-shares check-clock check-faults \
+  scan-shift-l1d_slice scan-shift-l1d reset-x-l1d_slice reset-x-l1d flat-timing scan-faults \
+  handoff-checks check-abstract-fault check-model-fault check-sdc-fault check-edge-spacing check-edge-spacing-fault \
+  wrap-stall-saturation wrap-stall-saturation-fault $(if $(filter 1000,$(PRODUCT)),block-power block-power-fault)
 own-checks:
 	status=0; \
-	for target in check-rules-l1d_slice check-rules-l1d check-shares check-clock check-faults \
-	  scan-shift-l1d_slice scan-shift-l1d reset-x-l1d_slice reset-x-l1d flat-timing scan-faults \
-	  handoff-checks check-abstract-fault check-model-fault check-sdc-fault check-edge-spacing check-edge-spacing-fault; do \
+	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target TOP_BUILD=$(CHECK_TOP_BUILD) TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) || status=1; \
 	done; \
 	exit $$status
@@ -347,47 +353,17 @@ handoff-sdc:
 
 # SIGNOFF_FLAGS=--release applies the release bars to every whole run
 SIGNOFF_FLAGS ?=
-# eight configurations: release 1.2's slice and top (the ECO's start) and release 1.3's ECO, the 1.1 GHz
-# grade's slice and top, and release 1.5's base slice and top and the metal-only change, each slice whole
-# ahead of its top. then every own check of both products and of the base, the release digests and the
-# own checks of both changes. every verdict and check runs whatever the others give, and the status is
-# non-zero if any failed.
-CONFIGURATIONS = l1d_slice l1d l1d_eco l1d_slice_1100 l1d_1100 l1d_slice_base l1d_base l1d_metal
+# four configurations, the slice and top of the 1.0 GHz product and of the 1.1 GHz grade, each slice whole
+# ahead of its top, then every own check of both products. every verdict and check runs whatever the
+# others give, and the status is non-zero if any failed.
+CONFIGURATIONS = l1d_slice_base l1d_base l1d_slice_1100 l1d_1100
 signoff: handoff
 	status=0; \
 	for configuration in $(CONFIGURATIONS); do \
 	  $(SIGNOFF) run signoff/$$configuration.toml $(SIGNOFF_FLAGS) --out build/signoff/$$configuration.full || status=1; \
 	done; \
 	$(MAKE) own-checks PRODUCT=1000 || status=1; \
-	$(MAKE) base-checks || status=1; \
 	$(MAKE) own-checks PRODUCT=1100 || status=1; \
-	for target in release-digests release-digests-fault eco-checks metal-checks; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	exit $$status
-
-# the own checks of the base, whose top's views and hand-off files go to folders of its own
-BASE_CHECKS = PRODUCT=1000 TOP_LEVEL=l1d_base PRODUCT_TOP=build/l1d_base CHECK_TOP_BUILD=build/l1d_base \
-  CHECK_TOP_SIGNOFF=build/signoff/l1d_base.full RTL_DIR=build/eco/source/rtl CHECK_WORK=build/checks_base \
-  SCAN_WORK=build/scan_base FLAT_BUILD=build/flat_timing_base HANDOFF_DIR=build/handoff_base RULE_CHECKS=build/checks_base
-.PHONY: base-checks
-base-checks:
-	$(MAKE) --no-print-directory handoff-product $(BASE_CHECKS)
-	$(MAKE) --no-print-directory own-checks $(BASE_CHECKS)
-
-# release 1.5's own checks: the metal change's start against the base's digests, the comparison of its
-# routed DEF and the mapping's proof, each refusing a planted fault, then its timing against sign-off's
-# and its cell power on the base's workload, each with a planted fault
-.PHONY: metal-checks
-metal-checks:
-	status=0; \
-	for target in start start-fault route-fault check; do \
-	  $(MAKE) --no-print-directory -f tools/hold.mk $$target || status=1; \
-	done; \
-	python3 checks/metal_timing_check.py || status=1; \
-	checks/metal_timing_fault.sh || status=1; \
-	checks/metal_power.sh || status=1; \
-	checks/metal_power_fault.sh || status=1; \
 	exit $$status
 
 # the ECO's own checks: its start against release 1.2's digests, with a planted difference refused, and
@@ -399,7 +375,8 @@ eco-checks:
 	  $(MAKE) --no-print-directory -f tools/eco.mk $$target || status=1; \
 	done; \
 	for target in wrap-stall-saturation wrap-stall-saturation-fault; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	  $(MAKE) --no-print-directory $$target WRAP_STALL_SOURCE=build/eco/source WRAP_STALL_DESIGN=designs/l1d_eco.json \
+	    WRAP_STALL_SYNTH_NETLIST=build/l1d_eco/synth/l1d.v WRAP_STALL_FINAL_NETLIST=build/l1d_eco/final/l1d.v || status=1; \
 	done; \
 	exit $$status
 
@@ -436,14 +413,15 @@ hold-source:
 # release 1.6: the mend of the two port faults (eco/ports/) on each product's function, written like
 # eco-source. build/ports/source holds the 1.0 GHz product's (the patches of eco/ and eco/hold/, then
 # those of eco/ports/), build/ports_1100/source the 1.1 GHz grade's (eco/, then eco/ports/). the patches
-# of eco/ports/ come in the order rtl, model, bench and any others sorted by name.
+# of eco/ports/ come in the order rtl, model, bench and any others sorted by name. each bench reads its
+# cases from the copy of release 1.5 or 1.3, whose cases are the released ones, so that copy is made too.
 PORTS_FIRST = $(wildcard eco/ports/rtl.patch eco/ports/model.patch eco/ports/bench.patch)
 PORTS_PATCHES = $(PORTS_FIRST) $(sort $(filter-out $(PORTS_FIRST),$(wildcard eco/ports/*.patch)))
 .PHONY: ports-source ports-1100-source patched-source
-ports-source:
+ports-source: hold-source
 	$(MAKE) --no-print-directory patched-source PATCHED=build/ports PATCH_LIST="$(ECO_PATCHES) $(HOLD_PATCHES) $(PORTS_PATCHES)"
 
-ports-1100-source:
+ports-1100-source: eco-source
 	$(MAKE) --no-print-directory patched-source PATCHED=build/ports_1100 PATCH_LIST="$(ECO_PATCHES) $(PORTS_PATCHES)"
 
 patched-source:

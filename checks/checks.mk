@@ -17,10 +17,10 @@ TOP_SHIFT_SDC ?= constraints/l1d_shift.sdc
 ifneq ($(origin TOP_VIEWS_SDC),command line)
 TOP_VIEWS_SDC := $(TOP_FUNC_SDC:%_func.sdc=%_views.sdc)
 endif
-# the grade is built from release 1.3's patched copy of the RTL (make eco-source), and the 1.0 GHz
-# product's top from release 1.5's (make hold-source)
+# each product is built from its patched copy of the RTL (make ports-source, make ports-1100-source)
+PORTS_COPY := $(if $(filter 1100,$(PRODUCT)),build/ports_1100/source,build/ports/source)
 ifneq ($(origin RTL_DIR),command line)
-RTL_DIR := $(if $(filter 1100,$(PRODUCT)),build/eco/source/rtl,build/hold/source/rtl)
+RTL_DIR := $(PORTS_COPY)/rtl
 endif
 ifneq ($(origin CHECK_WORK),command line)
 CHECK_WORK := build/checks$(PRODUCT_WORK)
@@ -219,23 +219,35 @@ check-edge-spacing-fault:
 	fi
 
 # the wrap stall count loaded with 0xFFFF_FFF0 through its flops, then one wait at the wrap of more than
-# 16 cycles, which must leave it at 0xFFFF_FFFF, on the patched RTL and the ECO's synthesized and routed
-# netlists. the fault runs plant a count that wraps in a copy of the RTL, and a D pin tied low on the
-# count's top flop in a copy of the routed netlist.
-WRAP_STALL_SYNTH_NETLIST ?= build/l1d_eco/synth/l1d.v
-WRAP_STALL_FINAL_NETLIST ?= build/l1d_eco/final/l1d.v
+# 16 cycles, which must leave it at 0xFFFF_FFFF, on the product's patched RTL and its top's synthesized
+# and routed netlists. the fault runs plant a count that wraps in a copy of the RTL, and a D pin tied low
+# on the count's top flop in a copy of the routed netlist.
+WRAP_STALL_SOURCE ?= $(PORTS_COPY)
+WRAP_STALL_DESIGN ?= designs/$(if $(filter 1100,$(PRODUCT)),l1d_1100,l1d_base).json
+WRAP_STALL_SYNTH_NETLIST ?= $(TOP_BUILD)/synth/l1d.v
+WRAP_STALL_FINAL_NETLIST ?= $(TOP_BUILD)/final/l1d.v
+WRAP_STALL = ECO_SOURCE=$(WRAP_STALL_SOURCE) WRAP_STALL_DESIGN=$(WRAP_STALL_DESIGN)
 
 .PHONY: wrap-stall-saturation wrap-stall-saturation-fault
 
-wrap-stall-saturation: eco-source
+wrap-stall-saturation:
 	status=0; \
-	checks/wrap_stall_saturation.sh rtl || status=1; \
-	WRAP_STALL_BUILD=build/checks/wrap_stall/synth checks/wrap_stall_saturation.sh netlist $(WRAP_STALL_SYNTH_NETLIST) || status=1; \
-	WRAP_STALL_BUILD=build/checks/wrap_stall/final checks/wrap_stall_saturation.sh netlist $(WRAP_STALL_FINAL_NETLIST) || status=1; \
+	$(WRAP_STALL) WRAP_STALL_BUILD=$(CHECK_WORK)/wrap_stall/rtl checks/wrap_stall_saturation.sh rtl || status=1; \
+	$(WRAP_STALL) WRAP_STALL_BUILD=$(CHECK_WORK)/wrap_stall/synth checks/wrap_stall_saturation.sh netlist $(WRAP_STALL_SYNTH_NETLIST) || status=1; \
+	$(WRAP_STALL) WRAP_STALL_BUILD=$(CHECK_WORK)/wrap_stall/final checks/wrap_stall_saturation.sh netlist $(WRAP_STALL_FINAL_NETLIST) || status=1; \
 	exit $$status
 
-wrap-stall-saturation-fault: eco-source
+wrap-stall-saturation-fault:
 	status=0; \
-	checks/wrap_stall_saturation_fault.sh || status=1; \
-	checks/wrap_stall_saturation_fault.sh $(WRAP_STALL_FINAL_NETLIST) || status=1; \
+	$(WRAP_STALL) checks/wrap_stall_saturation_fault.sh || status=1; \
+	$(WRAP_STALL) checks/wrap_stall_saturation_fault.sh $(WRAP_STALL_FINAL_NETLIST) || status=1; \
 	exit $$status
+
+# the 1.0 GHz product's block cell power at TT without macros, eight slices and the top, against its bar
+# of 40.33 mW, 0.3 mW over release 1.3's 40.03 mW, and the check refusing planted reports
+.PHONY: block-power block-power-fault
+block-power:
+	python3 checks/block_power.py $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json --bar 40.33
+
+block-power-fault:
+	checks/block_power_fault.sh $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json

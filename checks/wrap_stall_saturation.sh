@@ -3,6 +3,7 @@ set -uo pipefail
 view=${1:-}
 design=${2:-}
 source=${ECO_SOURCE:-build/eco/source}
+design_file=${WRAP_STALL_DESIGN:-designs/l1d_eco.json}
 build=${WRAP_STALL_BUILD:-build/checks/wrap_stall/$view}
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 bench=$source/tb/l1d_wrap_stall_tb.sv
@@ -32,7 +33,7 @@ case $view in
   netlist) rtl=$source/rtl ;;
   *) echo "usage: checks/wrap_stall_saturation.sh rtl [RTL_DIR] | netlist NETLIST"; exit 2 ;;
 esac
-for file in designs/l1d_eco.json designs/l1d_slice.json "$bench" "$rtl/l1d_pkg.sv" sim/l1d_sim_pkg.sv \
+for file in "$design_file" designs/l1d_slice.json "$bench" "$rtl/l1d_pkg.sv" sim/l1d_sim_pkg.sv \
   sim/fakeram_32x46.v sim/fakeram_256x128.v sim/ICGx2_ASAP7_75t_L.v; do
   [ -f "$file" ] || fail "missing input $file"
 done
@@ -51,7 +52,7 @@ log=$build/saturation.log
 target=simulate
 
 if [ $view = rtl ]; then
-  rtl_files designs/l1d_eco.json >> "$list" || fail "cannot list the RTL of designs/l1d_eco.json"
+  rtl_files "$design_file" >> "$list" || fail "cannot list the RTL of $design_file"
 else
   [ -n "$design" ] && [ -f "$design" ] || fail "no netlist${design:+ at $design}"
   [ -f "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" ] || fail "no cell models in $models"

@@ -3,7 +3,7 @@ set -uo pipefail
 netlist=${1:-}
 source=${ECO_SOURCE:-build/eco/source}
 view=${netlist:+netlist}
-build=build/checks/wrap_stall_fault/${view:-rtl}
+build=${CHECK_WORK:-build/checks}/wrap_stall_fault/${view:-rtl}
 rm -rf $build
 mkdir -p $build
 

@@ -2,9 +2,9 @@ include = "signoff/l1d_1100.limits.toml"
 design = "designs/l1d_1100.json"
 patience = 4
 
-# the 1.1 GHz speed grade of the top: release 1.3's function at 909 ps, with clk_fabric at four clk_core
-# periods as the bench runs it, in the 1.0 GHz die with the grade's slice. make eco-source writes the
-# patched RTL and bench under build/eco/source. -D top=DIR -D slice=DIR judge another build.
+# the 1.1 GHz speed grade of the top: release 1.3's function with the port faults' mend at 909 ps, with
+# clk_fabric at four clk_core periods as the bench runs it, in the 1.0 GHz die with the grade's slice.
+# make ports-1100-source writes the patched RTL and bench under build/ports_1100/source. -D top=DIR -D slice=DIR judge another build.
 [vars]
 top = "build/l1d_1100"
 slice = "build/l1d_slice_1100"

@@ -2,8 +2,9 @@ include = "signoff/l1d.limits.toml"
 design = "designs/l1d_base.json"
 patience = 4
 
-# the 1.0 GHz product's base: release 1.3's function laid out afresh in release 1.2's floorplan with
-# spare cells (Trentonite-L1D specification, section Spare cells), on the base's slice
+# the 1.0 GHz product's top: the function of releases 1.3 and 1.5 with the port faults' mend, in release
+# 1.2's floorplan with spare cells (Trentonite-L1D specification, section Spare cells), on its slice.
+# make ports-source writes the patched RTL and bench under build/ports/source.
 [vars]
 top = "build/l1d_base"
 slice = "build/l1d_slice_base"
@@ -13,9 +14,9 @@ synth = "$top/synth/l1d.v"
 def = "$top/final/l1d.def"
 gds = "$top/final/l1d.gds"
 
-# the base's own goals: setup no lower than release 1.3's top, the area target of release 1.1 with the
-# spares included, and the block's cell power at most 0.3 mW over release 1.3's 40.03 mW on the same
-# workload. the top's share is the block's less eight slices (signoff/l1d_slice_base.toml).
+# own goals: setup of at least +31.1 ps and the area target of release 1.1 with the spares included.
+# the top's cell power is recorded. the block's, eight slices and the top, must be at most 40.33 mW,
+# 0.3 mW over release 1.3's 40.03 mW, which make block-power judges from both levels' reports.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0311
@@ -68,8 +69,8 @@ reason = "both resets are asserted asynchronously at the pins and synchronized i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.acknowledge", "u_ahb_regs.ctrl_enable", "u_ahb_regs.request"]
-reason = "the register read handshake (request and acknowledge, four-phase levels) and CTRL.ENABLE each cross through an l1d_sync"
+from = ["u_ahb_regs.acknowledge", "u_ahb_regs.ctrl_enable", "u_ahb_regs.counter_hold", "u_ahb_regs.request"]
+reason = "the register read handshake (request and acknowledge, four-phase levels), CTRL.ENABLE and COUNTER_HOLD.HOLD each cross through an l1d_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -87,7 +88,7 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]",
   "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
   "lsu_req_addr[0]", "lsu_req_addr[1]", "lsu_req_addr[2]", "lsu_req_addr[3]", "lsu_req_addr[48]", "lsu_req_addr[49]", "lsu_req_addr[50]", "lsu_req_addr[51]", "lsu_req_addr[96]", "lsu_req_addr[97]", "lsu_req_addr[98]", "lsu_req_addr[99]", "lsu_req_addr[144]", "lsu_req_addr[145]", "lsu_req_addr[146]", "lsu_req_addr[147]"]
-reason = "by the specification the AHB registers are words at haddr[11:2] and hsize is not checked, htrans[1] alone tells a transfer from idle, CTRL holds only bit 0 of hwdata, and an LSU address names a 16-byte word whose bytes the mask selects, so bits [3:0] of each lane are never read"
+reason = "by the specification the AHB registers are words at haddr[11:2] and hsize is not checked, htrans[1] alone tells a transfer from idle, CTRL and COUNTER_HOLD hold only bit 0 of hwdata, and an LSU address names a 16-byte word whose bytes the mask selects, so bits [3:0] of each lane are never read"
 
 # supply enters on M9 from bumps at a 50 um pitch for each rail, VDD at (25 + 50 i, 25 + 50 j) um and VSS
 # at (50 + 50 i, 50 + 50 j) um, each under a 16 um pad. the pad size is this design's assumption, since the

@@ -1,7 +1,8 @@
 include = "signoff/l1d_slice_1100.limits.toml"
 design = "designs/l1d_slice_1100.json"
 
-# the 1.1 GHz speed grade of the slice: release 1.3's function at 909 ps in the 1.0 GHz slice's outline
+# the 1.1 GHz speed grade of the slice: release 1.3's function with the port faults' mend at 909 ps in the
+# 1.0 GHz slice's outline
 
 [files]
 synth = "build/l1d_slice_1100/synth/l1d_slice.v"

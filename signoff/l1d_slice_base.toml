@@ -1,16 +1,16 @@
 include = "signoff/l1d_slice.limits.toml"
 design = "designs/l1d_slice_base.json"
 
-# the slice of the 1.0 GHz product's base: release 1.2's slice laid out afresh with spare cells
-# (Trentonite-L1D specification, section Spare cells)
+# the slice of the 1.0 GHz product: release 1.2's slice with the port faults' mend, laid out with spare
+# cells (Trentonite-L1D specification, section Spare cells)
 
 [files]
 synth = "build/l1d_slice_base/synth/l1d_slice.v"
 def = "build/l1d_slice_base/final/l1d_slice.def"
 gds = "build/l1d_slice_base/final/l1d_slice.gds"
 
-# the area target of release 1.1, spares included, and the cell power without macros, which the base's
-# block power target counts
+# the area target of release 1.1, spares included, and the cell power without macros, which the block's
+# power bar counts eight times (make block-power)
 [[goal]]
 figure = "placed_cells"
 max = 16000
