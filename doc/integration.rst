@@ -10,35 +10,21 @@ one M6 track in four over each slice row free for nets of the compute unit
 that cross it. Its ports are specified in Trentonite-L1D interface, and its
 design in Trentonite-L1D specification.
 
-``make handoff`` writes the views below from the routed databases of release
-1.5's base slice and of its metal-only change of the base's top, and the same
-views of the 1.1 GHz grade. The slice,
-release 1.2's top and release 1.3's top are signed off in the release run of
-commit ``0c9f9c8`` from a clean checkout (``runs/release_1.3.rst``), and again,
-with the 1.1 GHz grade's slice and top, in the release run of commit
-``9429def`` (``runs/release_1.4.rst``). Figures marked (est.) rest on an
-abstract or on the typical-only SRAM models.
+``make handoff`` writes the views below from the routed databases of the
+1.0 GHz product's slice and top (``l1d_slice_base``, ``l1d_base``) and of the
+1.1 GHz grade's (``l1d_slice_1100``, ``l1d_1100``), and ``make signoff`` signs
+off all four from a clean checkout (``runs/release_1.6.rst``). Figures marked
+(est.) rest on an abstract or on the typical-only SRAM models.
 
 
 Release 1.3
 ===========
 
 Release 1.3 adds the read-only register ``WRAP_STALL`` at offset 0x020
-(Trentonite-L1D interface, section Wrap stall count). The change was made as
-an ECO on release 1.2's routed top, described in Trentonite-L1D
-specification, section Release 1.3 ECO, and ``make handoff`` gives the ECO's
-top as the block. For integration:
-
-* Ports, pins, pin order, outline, supply straps and reserved tracks are
-  those of release 1.2, and no start cell of the top moved. The slices are
-  release 1.2's, with the same layout, abstract and timing models.
-* The top's netlist, GDS, abstract, timing models and parasitics are new.
-  The abstract's pins and obstructions are made by the same script from the
-  ECO's database.
-* Chain 33 holds 32 more flops, the count's, at its ``scan_out`` end. They
-  reset to 0, so ``scan_out[33]`` is known after reset in ``func``.
-* A read of 0x020 now waits and crosses to ``clk_core`` like a ``STATUS``
-  read, where release 1.2 answered 0 with no wait state.
+(Trentonite-L1D interface, section Wrap stall count), in both products. A read
+of 0x020 waits and crosses to ``clk_core`` like a ``STATUS`` read, where
+release 1.2 answered 0 with no wait state. The count's 32 flops are on the
+``clk_core`` chains and reset to 0.
 
 
 The 1.1 GHz grade
@@ -67,36 +53,47 @@ files and names as ``build/handoff``. For integration:
   product's; the order of the flops in each chain follows the grade's own placement.
 
 
+Release 1.6
+===========
+
+Release 1.6 mends two faults at the ports in both products, and both levels of
+both products are laid out again from their patched sources (Trentonite-L1D
+specification, section Patched sources). For integration:
+
+* ``lsu_req_ready`` and ``l2_fill_ready`` take their reset value at the 3rd
+  ``clk_core`` edge after ``rst_core_n`` falls, one edge ahead of the queues
+  behind them, so no request or beat is taken at the 4th edge, where the
+  queues clear (Trentonite-L1D interface, section Resets). ``wb_valid`` and
+  ``l2_req_valid`` still clear at the 4th.
+* A hit returns 8 cycles after it is accepted while a sweep runs too. The
+  sweep reads a set only in a cycle in which no request arrives at the slice.
+* Ports, pins, pin order, outline, supply straps, reserved tracks and layers
+  are those of release 1.5 in each product. Every netlist, GDS, abstract,
+  timing model and parasitics file is new, and the flops of each scan chain
+  follow the new placement.
+* The 1.0 GHz product's top synthesizes ``COUNTER_HOLD`` with the rest of its
+  logic, so all its spare cells are free again: 136 in each slice and 423 at
+  the top.
+
+
 Release 1.5
 ===========
 
 Release 1.5 adds the read-write register ``COUNTER_HOLD`` at offset 0x008, whose bit ``HOLD`` stops
 the hit and miss counters so that both can be read from one instant (Trentonite-L1D interface, section
 Counter hold). Offset 0x008 was unmapped: its read now returns ``HOLD``, and a write to it takes effect.
-The register was made as a change in metal only on a new base of the 1.0 GHz product, and ``make
-handoff`` gives the change's top, ``l1d_metal``, with the base's slice, ``l1d_slice_base``, as the
-block (Trentonite-L1D specification, section Release 1.5 base and metal change). For integration:
+For integration:
 
 * Ports, pins, pin order, outline, supply straps, reserved tracks and layers are release 1.2's. The
   top's signal pins are release 1.2's box for box, and the slice's pin edge is the same.
-* The slice and the top are new layouts. Their netlists, GDS, abstracts, timing models and parasitics
-  are new, and the flops of each scan chain follow the base's own placement. The top's chain 39, on
-  ``clk_fabric``, holds 51 flops, three of them spares.
-* Both levels carry spare cells in groups fixed on a grid (specification, section Spare cells): 136 in
-  each slice and 423 at the top, about 1% of each level's cells. The spare gates have their inputs tied
-  low and their outputs open, and the spare flops are scan flops on their domain's chains and clock
-  trees with their data input tied low, so that a used spare is scanned and balanced.
-* The change used 39 spare gates and 4 spare flops at the top and changed M1 to M6 only. The layers of
-  the base above M6 (the crossing wires, clock trunks and supply) and every base cell are as they were.
+* Both levels of the 1.0 GHz product carry spare cells in groups fixed on a grid (specification,
+  section Spare cells): 136 in each slice and 423 at the top, about 1% of each level's cells. The spare
+  gates have their inputs tied low and their outputs open, and the spare flops are scan flops on their
+  domain's chains and clock trees with their data input tied low, so that a used spare is scanned and
+  balanced. The spare flops are on ``clk_core``, except for one of each group beside the AHB slave,
+  which is on ``clk_fabric``.
 * The 1.1 GHz grade (``build/handoff_1100``) does not carry ``COUNTER_HOLD``: offset 0x008 reads 0 there
-  and ignores writes, and the counters always count.
-
-A later change in metal only starts from the routed top of the change before it, which must equal its
-committed digests, and maps its logic onto the spare groups that remain
-(``build/l1d_metal/map/hold_eco_report.txt`` lists the spares used and left). Each new gate and flop
-is a spare of that function, wired by connections only, and only the change's nets are routed, with
-every other net held and M6 the top routing layer. The spare flops are on ``clk_core``, except for one
-of each group beside the AHB slave, which is on ``clk_fabric``.
+  and ignores writes, and the counters always count. It has no spare cells.
 
 
 Hand-off files

@@ -762,7 +762,9 @@ with the other.
        end.
 
 The core reset passes a two-flop synchronizer and one fan-out register stage,
-which has the same depth for the slices and the top's units. The fabric reset
+which has the same depth for the slices and the top's units. The registers
+that drive ``lsu_req_ready`` and ``l2_fill_ready`` also take the synchronizer's
+output, so they reset one edge ahead of the queues behind them. The fabric reset
 passes a two-flop synchronizer. Edges are counted from the change of the pin,
 the first rising edge after it being edge 1.
 
