@@ -354,15 +354,24 @@ handoff-sdc:
 # SIGNOFF_FLAGS=--release applies the release bars to every whole run
 SIGNOFF_FLAGS ?=
 # four configurations, the slice and top of the 1.0 GHz product and of the 1.1 GHz grade, each slice whole
-# ahead of its top, then every own check of both products. every verdict and check runs whatever the
+# ahead of its top and one whole run at a time, then every own check of both products. the 1.0 GHz
+# product's own checks run beside the grade's sign-off runs, with their output in
+# build/own_checks_1000.log, which is printed when they end. every verdict and check runs whatever the
 # others give, and the status is non-zero if any failed.
-CONFIGURATIONS = l1d_slice_base l1d_base l1d_slice_1100 l1d_1100
+CONFIGURATIONS_1000 = l1d_slice_base l1d_base
+CONFIGURATIONS_1100 = l1d_slice_1100 l1d_1100
+CONFIGURATIONS = $(CONFIGURATIONS_1000) $(CONFIGURATIONS_1100)
 signoff: handoff
 	status=0; \
-	for configuration in $(CONFIGURATIONS); do \
+	for configuration in $(CONFIGURATIONS_1000); do \
 	  $(SIGNOFF) run signoff/$$configuration.toml $(SIGNOFF_FLAGS) --out build/signoff/$$configuration.full || status=1; \
 	done; \
-	$(MAKE) own-checks PRODUCT=1000 || status=1; \
+	$(MAKE) own-checks PRODUCT=1000 > build/own_checks_1000.log 2>&1 & own_checks=$$!; \
+	for configuration in $(CONFIGURATIONS_1100); do \
+	  $(SIGNOFF) run signoff/$$configuration.toml $(SIGNOFF_FLAGS) --out build/signoff/$$configuration.full || status=1; \
+	done; \
+	wait $$own_checks || status=1; \
+	cat build/own_checks_1000.log; \
 	$(MAKE) own-checks PRODUCT=1100 || status=1; \
 	exit $$status
 

@@ -764,3 +764,75 @@ on ECOs (rows H1 to H5), and the reading of release 1.4 gave rows N1 to N5. The 
      - The cause is the network of the router's extraction, which spreads the coupling that sign-off
        lumps at the far node; the base's routed ECO extracts as sign-off does.
      - ``runs/spare_base.rst``, section Extraction of long wires; ``l1d_base`` sign-off ``electrical``
+
+
+Port faults review
+==================
+
+Two faults at the ports of both products were found by reading the reset fan-out and the macro
+arbiter against the requirements' rules on ports in reset and on the sweep (rows P1 and P2). The
+reading of release 1.5's checks and documents gave rows P3 to P5, and the layouts of release 1.6 rows
+P6 to P8. The runs are in ``runs/release_1.6.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Every lane holds a load while ``rst_core_n`` falls: at the 4th ``clk_core`` edge
+       ``lsu_req_ready`` is still 1 and each lane takes a load that the reset then drops, and
+       ``l2_fill_ready`` is still 1 while the fill router clears.
+     - high
+     - The two ready registers also clear from the core reset synchronizer's output, one edge ahead
+       of the fan-out stage that clears the queues behind them.
+     - bench run ``reset_ready`` on both products' patched copies and sign-off ``gatesim``
+   * - P2
+     - Hits stream to a line while a sweep runs: the sweep's read is granted in the cycle in which a
+       request is written into the slice input buffer, its write then holds that request's issue, and
+       every later hit takes 9 cycles.
+     - medium
+     - The sweep's grant also needs no request arriving (``req_valid`` low).
+     - bench run ``sweep_latency``
+   * - P3
+     - A base layout over the block's power bar passes sign-off, since the goals record the cell power
+       with no bound and no check adds the block up.
+     - medium
+     - ``make block-power`` adds eight slices and the top from their sign-off reports against
+       40.33 mW, among the 1.0 GHz product's own checks, and refuses planted reports.
+     - ``make block-power``, ``make block-power-fault``
+   * - P4
+     - The base top's configuration said its setup goal was release 1.3's top, where the goal is
+       +31.1 ps.
+     - low
+     - The comment gives the goal.
+     - ``signoff/l1d_base.toml``
+   * - P5
+     - Eight places of the interface and the specification left a reader to guess or stated
+       something false: miss entries in use, counter read wait states, the slave's outputs and the
+       master's transfers about a fabric reset, rule 4, the LSU and the L2 at a core reset, and the
+       loads that see a new ``ENABLE``.
+     - low
+     - The documents state each case.
+     - reading (no behaviour changed)
+   * - P6
+     - The grade's slice left five ``epoch_current`` inputs without a port buffer: port buffering
+       passed them over and setup repair removed the buffers put there by hand.
+     - medium
+     - A hook after global placement buffers every unbuffered input and keeps that buffer from repair.
+     - sign-off ``electrical`` (``port_buffers``) of ``l1d_slice_1100``
+   * - P7
+     - A north-row wire of the 1.0 GHz top ran on M5 in the first 0.16 um of a channel, where a gcell
+       across the slice's edge was left open, and read +28.7 ps against the +31.1 ps goal.
+     - medium
+     - The strips closed below M7 reach 1 um over the slices (``ROW_CLOSE_MARGIN``).
+     - sign-off ``goals`` of ``l1d_base``
+   * - P8
+     - With the two new tests each design file would list 13 bench runs, where sign-off takes 12.
+     - low
+     - The two tests run with ``reset_fabric`` and ``reset_both`` as one entry, under the patch's own
+       list handling.
+     - sign-off ``design`` and ``bench``

@@ -15,15 +15,10 @@ digests and the own checks of both changes.
 Release run
 ===========
 
-The release run has not run yet. With eight configurations it is expected to take about six hours
-(release 1.4's five took 11,938 s, and the three new ones took about 6, 42 and 42 minutes in whole
-runs of the working build, besides the base's own checks, about 48 minutes), so it is started at the
-beginning of a session of its own, from a clean checkout of the release commit with an empty build
-folder. Its wall time, exit status and eight verdicts, the routed pictures and the worst paths of its
-sign-off runs will be given here.
-
-Until then the figures come from whole sign-off runs of the working build, one configuration at a
-time, each with SIGNOFF PASS:
+The release run of release 1.5 was never run. Release 1.6 lays out both products again with the mend
+of two port faults (``runs/release_1.6.rst``), so release 1.5's layouts were not released. The figures
+below come from whole sign-off runs of the working build, one configuration at a time, each with
+SIGNOFF PASS:
 
 .. list-table::
    :header-rows: 1
