@@ -694,7 +694,8 @@ The plan of change 3, the counter hold made in metal only on a base with spare c
 the RTL of the AHB slave and the counters, the interface description and the sign-off command's notes
 on ECOs (rows H1 to H5), and the reading of release 1.4 gave rows N1 to N5. The base's runs are in
 ``runs/spare_base.rst``, the change's in ``runs/counter_hold_eco.rst`` and the findings' in
-``runs/release_1.5.rst``.
+``runs/release_1.5.rst``. Release 1.6 lays out the product again, so the change's configuration and
+checks named in rows H1, H2 and H5 run at commit ``6a118a6``.
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,7 @@ files and names as ``build/handoff``. For integration:
   own; a model of one grade must not stand in for the other.
 * The slice is the grade's own layout in the same outline, with the same pin edge. Its outside budgets
   are derived bus by bus (``constraints/l1d_slice_budgets.rst``, section The 1.1 GHz grade).
-* Repair may use SLVT cells: 3.4% of the slice's cells and 12% of the top's are SLVT, against none in
+* Repair may use SLVT cells: 7.3% of the slice's cells and 11.4% of the top's are SLVT, against none in
   the 1.0 GHz product, so leakage and the power at TT are higher. The SRAMs' power for the drop
   analysis is the sheet's 4 and 1 mW scaled to 4.4 and 1.1 mW.
 * Ports, resets, the 40 scan chains and their ports, reserved tracks and supply straps are the 1.0 GHz

@@ -694,3 +694,79 @@ through routing. From the routed runs on, the thread count is 8 or 12, which giv
      - 0
      - 9,259
      - with release 1.5's bench: every check passed; the change as released
+   * - l1d_slice_base
+     - p1
+     - sign-off, without the function and deck checks
+     - +155.6 (sign-off)
+     - 0
+     - +7.7
+     - -
+     - 0
+     - 3,097
+     - release 1.6's patched RTL: every check run passed; with the port buffer hook of p3 the layout
+       came out byte for byte the same, the product's slice as released
+   * - l1d_slice_1100
+     - p1
+     - sign-off, without the function and deck checks
+     - +46.0 (sign-off)
+     - 0
+     - +2.7
+     - -
+     - 0
+     - 3,043
+     - ``electrical`` failed: five ``epoch_current`` inputs had no port buffer, which port buffering
+       had passed over
+   * - l1d_slice_1100
+     - p2
+     - sign-off, without the function and deck checks
+     - +46.0 (sign-off)
+     - 0
+     - +2.7
+     - -
+     - 0
+     - 3,043
+     - a hook buffered the five inputs after global placement, and setup repair after the tree took
+       the buffers out again: the same netlist as p1
+   * - l1d_slice_1100
+     - p3
+     - sign-off, without the function and deck checks
+     - +42.2 (sign-off)
+     - 0
+     - +3.0
+     - -
+     - 0
+     - 3,041
+     - the hook's buffers kept from repair: every check run passed; the grade's slice as released
+   * - l1d_base
+     - p1
+     - sign-off, without the function and deck checks
+     - +28.7 (sign-off)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 9,210
+     - ``goals`` failed against +31.1 ps on ``l2_fill_data[49]``, whose wire ran the north row on M5
+       in the edge of a channel
+   * - l1d_base
+     - p2
+     - sign-off, without the function and deck checks
+     - +66.8 (sign-off)
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 9,238
+     - the strips closed below M7 reach 1 um over the slices: every check run passed; the product's top
+       as released
+   * - l1d_1100
+     - p1
+     - sign-off, without the function and deck checks
+     - +12.3 (sign-off)
+     - 0
+     - +4.2
+     - -
+     - 0
+     - 9,198
+     - on the slice of p3 with the strips of l1d_base p2: every check run passed, the worst path
+       ``l2_fill_data[28]`` across the north row on M7; the grade's top as released

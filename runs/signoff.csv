@@ -17,36 +17,36 @@ l1d,timed_endpoints,67488
 l1d,wire_length_um,1.45778e+06
 l1d_1100,bench_hit_bytes_per_cycle,64
 l1d_1100,bench_hit_latency_cycles,8
-l1d_1100,cell_area_um2,9181.3
-l1d_1100,cell_power_mw,14.5383
+l1d_1100,cell_area_um2,9198
+l1d_1100,cell_power_mw,14.2392
 l1d_1100,core_area_um2,203383
 l1d_1100,die_area_um2,203404
 l1d_1100,excepted_endpoints,376
 l1d_1100,exceptions,12
-l1d_1100,hold_slack_ns,0.001978
+l1d_1100,hold_slack_ns,0.004174
 l1d_1100,max_delays_ns,0.909
 l1d_1100,period_ns,0.909
-l1d_1100,power_mw,417.638
-l1d_1100,setup_slack_ns,0.028797
-l1d_1100,synth_cells,31389
+l1d_1100,power_mw,417.661
+l1d_1100,setup_slack_ns,0.012292
+l1d_1100,synth_cells,31853
 l1d_1100,timed_endpoints,67620
-l1d_1100,wire_length_um,1.50231e+06
+l1d_1100,wire_length_um,1.50743e+06
 l1d_base,bench_hit_bytes_per_cycle,64
 l1d_base,bench_hit_latency_cycles,8
-l1d_base,cell_area_um2,9259.38
-l1d_base,cell_power_mw,13.0292
+l1d_base,cell_area_um2,9238.24
+l1d_base,cell_power_mw,12.9411
 l1d_base,core_area_um2,203383
 l1d_base,die_area_um2,203404
-l1d_base,excepted_endpoints,376
+l1d_base,excepted_endpoints,379
 l1d_base,exceptions,12
-l1d_base,hold_slack_ns,0.008981
+l1d_base,hold_slack_ns,0.009067
 l1d_base,max_delays_ns,1
 l1d_base,period_ns,1
-l1d_base,power_mw,381.825
-l1d_base,setup_slack_ns,0.035657
-l1d_base,synth_cells,31505
-l1d_base,timed_endpoints,67696
-l1d_base,wire_length_um,1.4993e+06
+l1d_base,power_mw,381.744
+l1d_base,setup_slack_ns,0.066776
+l1d_base,synth_cells,31638
+l1d_base,timed_endpoints,67712
+l1d_base,wire_length_um,1.49956e+06
 l1d_eco,bench_hit_bytes_per_cycle,64
 l1d_eco,bench_hit_latency_cycles,8
 l1d_eco,cell_area_um2,9172.28
@@ -96,31 +96,31 @@ l1d_slice,timed_endpoints,24510
 l1d_slice,wire_length_um,253954
 l1d_slice_1100,bench_hit_bytes_per_cycle,64
 l1d_slice_1100,bench_hit_latency_cycles,8
-l1d_slice_1100,cell_area_um2,3044.71
-l1d_slice_1100,cell_power_mw,3.54081
+l1d_slice_1100,cell_area_um2,3040.6
+l1d_slice_1100,cell_power_mw,3.59732
 l1d_slice_1100,core_area_um2,7973.98
 l1d_slice_1100,die_area_um2,17414.3
 l1d_slice_1100,excepted_endpoints,0
 l1d_slice_1100,exceptions,2
-l1d_slice_1100,hold_slack_ns,0.005263
+l1d_slice_1100,hold_slack_ns,0.002974
 l1d_slice_1100,period_ns,0.909
-l1d_slice_1100,power_mw,50.3874
-l1d_slice_1100,setup_slack_ns,0.057897
-l1d_slice_1100,synth_cells,12348
+l1d_slice_1100,power_mw,50.4277
+l1d_slice_1100,setup_slack_ns,0.042198
+l1d_slice_1100,synth_cells,12367
 l1d_slice_1100,timed_endpoints,24510
-l1d_slice_1100,wire_length_um,245839
+l1d_slice_1100,wire_length_um,245708
 l1d_slice_base,bench_hit_bytes_per_cycle,64
 l1d_slice_base,bench_hit_latency_cycles,8
-l1d_slice_base,cell_area_um2,3061.58
-l1d_slice_base,cell_power_mw,3.40365
+l1d_slice_base,cell_area_um2,3097.49
+l1d_slice_base,cell_power_mw,3.40936
 l1d_slice_base,core_area_um2,7973.98
 l1d_slice_base,die_area_um2,17414.3
 l1d_slice_base,excepted_endpoints,0
 l1d_slice_base,exceptions,2
-l1d_slice_base,hold_slack_ns,0.005563
+l1d_slice_base,hold_slack_ns,0.007711
 l1d_slice_base,period_ns,1
-l1d_slice_base,power_mw,46.0995
-l1d_slice_base,setup_slack_ns,0.147831
-l1d_slice_base,synth_cells,12393
+l1d_slice_base,power_mw,46.1003
+l1d_slice_base,setup_slack_ns,0.155596
+l1d_slice_base,synth_cells,12865
 l1d_slice_base,timed_endpoints,24518
-l1d_slice_base,wire_length_um,251223
+l1d_slice_base,wire_length_um,252507
