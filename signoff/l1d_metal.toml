@@ -4,7 +4,8 @@ patience = 4
 
 # release 1.5: the counter hold as a metal-only change on the routed top of l1d_base, with the base's
 # slice. make hold-source writes the patched RTL and bench under build/hold/source, and make -f
-# tools/hold.mk final the layout.
+# tools/hold.mk final the layout. since release 1.6 lays out l1d_base from the mended sources, with the
+# counter hold in its synthesis, this change runs only at commit 6a118a6.
 [vars]
 metal = "build/l1d_metal"
 base = "build/l1d_base"
